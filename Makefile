@@ -4,7 +4,7 @@ SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: synth floorplan pdn ir_estimate scan place stitch cts route route_timing finish timing check-floorplan check-scan early ci picture clean FORCE
+.PHONY: check-clocks check-final power-sources check-power-sources signoff checks synth floorplan pdn ir_estimate scan place cts route route_timing finish timing check-floorplan check-scan early ci picture clean FORCE
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR = /tmp
@@ -68,7 +68,7 @@ PDN_SETTINGS = THREADS RAIL_WIDTH M5_WIDTH M5_PITCH M6_WIDTH M6_PITCH M7_WIDTH M
 IR_SETTINGS = THREADS MACRO_MASTER SRAM_POWER_MW INPUT_ACTIVITY IR_LIMIT_PCT PLACE_DENSITY
 SCAN_SETTINGS = THREADS
 PLACE_SETTINGS = THREADS DONT_USE PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
-STITCH_SETTINGS = THREADS SCAN_CHAINS
+STITCH_SETTINGS = THREADS SCAN_CHAINS DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
 export $(sort $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(IR_SETTINGS) $(PLACE_SETTINGS) $(STITCH_SETTINGS))
 
 # CONTENT STAMPS
@@ -132,13 +132,21 @@ $(BUILD)/scan.odb: $(STAMPS)/scan
 	head -3 $(REPORTS)/scan.txt
 
 # PLACEMENT
+# Global placement, then the scan stitch on its locations, repair and legalization.
 place: $(BUILD)/placed.odb
 
-$(STAMPS)/place: $(BUILD)/scan.odb flow/place.tcl flow/platform.tcl $(SDC_FILES) FORCE
+$(STAMPS)/global_place: $(BUILD)/scan.odb flow/place.tcl flow/platform.tcl $(SDC_FILES) FORCE
 	$(call stamp,$(PLACE_SETTINGS))
 
-$(BUILD)/placed.odb: $(STAMPS)/place | $(LIBRARIES)
+$(BUILD)/global_placed.odb: $(STAMPS)/global_place | $(LIBRARIES)
 	$(OPENROAD) -log $(LOGS)/place.log flow/place.tcl
+
+$(STAMPS)/stitch: $(BUILD)/global_placed.odb flow/stitch.tcl flow/platform.tcl $(SDC_FILES) FORCE
+	$(call stamp,$(STITCH_SETTINGS))
+
+$(BUILD)/placed.odb: $(STAMPS)/stitch | $(LIBRARIES)
+	$(OPENROAD) -log $(LOGS)/stitch.log flow/stitch.tcl
+	head -7 $(REPORTS)/stitch.txt
 
 # TIMING
 MODES = func bist shift capture
@@ -151,20 +159,11 @@ $(REPORTS)/timing_%.txt: $(STAMPS)/timing_% | $(LIBRARIES)
 	MODE=$* $(OPENROAD) -log $(LOGS)/timing_$*.log flow/timing.tcl
 	grep -A4 "^SUMMARY" $@
 
-# SCAN STITCHING
-stitch: $(BUILD)/stitched.odb
-
-$(STAMPS)/stitch: $(BUILD)/placed.odb flow/stitch.tcl FORCE
-	$(call stamp,$(STITCH_SETTINGS))
-
-$(BUILD)/stitched.odb: $(STAMPS)/stitch
-	$(OPENROAD) -log $(LOGS)/stitch.log flow/stitch.tcl
-	head -7 $(REPORTS)/stitch.txt
-
 # CLOCK TREE
-CTS_SETTINGS = THREADS DONT_USE MACRO_MASTER MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CTS_BUFFER
+CTS_SETTINGS = THREADS DONT_USE MACRO_MASTER MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CTS_BUFFER \
+    CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 CTS_REPAIR_SETTINGS = THREADS DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER HOLD_MARGIN
-export CTS_BUFFER HOLD_MARGIN
+export CTS_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN
 
 cts: $(BUILD)/cts.odb
 
@@ -174,11 +173,25 @@ $(STAMPS)/cts: $(BUILD)/placed.odb flow/cts.tcl flow/platform.tcl $(SDC_FILES) F
 $(BUILD)/clock_tree.odb: $(STAMPS)/cts | $(LIBRARIES)
 	$(OPENROAD) -log $(LOGS)/cts.log flow/cts.tcl
 
-$(STAMPS)/cts_repair: $(BUILD)/clock_tree.odb flow/cts_repair.tcl flow/platform.tcl $(SDC_FILES) FORCE
+# Repair runs once a mode, one session each: setup and hold in func, then hold in shift and capture.
+$(STAMPS)/cts_func: $(BUILD)/clock_tree.odb flow/cts_repair.tcl flow/platform.tcl $(SDC_FILES) FORCE
 	$(call stamp,$(CTS_REPAIR_SETTINGS))
 
-$(BUILD)/cts.odb: $(STAMPS)/cts_repair | $(LIBRARIES)
-	$(OPENROAD) -log $(LOGS)/cts_repair.log flow/cts_repair.tcl
+$(BUILD)/cts_func.odb: $(STAMPS)/cts_func | $(LIBRARIES)
+	MODE=func IN_DB=clock_tree.odb OUT_DB=cts_func.odb $(OPENROAD) -log $(LOGS)/cts_func.log flow/cts_repair.tcl
+
+$(STAMPS)/cts_shift: $(BUILD)/cts_func.odb flow/cts_repair.tcl flow/platform.tcl $(SDC_FILES) FORCE
+	$(call stamp,$(CTS_REPAIR_SETTINGS))
+
+$(BUILD)/cts_shift.odb: $(STAMPS)/cts_shift | $(LIBRARIES)
+	MODE=shift IN_DB=cts_func.odb OUT_DB=cts_shift.odb $(OPENROAD) -log $(LOGS)/cts_shift.log flow/cts_repair.tcl
+
+$(STAMPS)/cts_capture: $(BUILD)/cts_shift.odb flow/cts_repair.tcl flow/platform.tcl $(SDC_FILES) FORCE
+	$(call stamp,$(CTS_REPAIR_SETTINGS))
+
+$(BUILD)/cts.odb: $(STAMPS)/cts_capture | $(LIBRARIES)
+	MODE=capture IN_DB=cts_shift.odb OUT_DB=cts.odb $(OPENROAD) -log $(LOGS)/cts_capture.log flow/cts_repair.tcl
+	grep -h -E "^(func|shift|capture) +(ss|ff)" $(LOGS)/cts_func.log $(LOGS)/cts_shift.log $(LOGS)/cts_capture.log
 
 # ROUTING
 ROUTE_SETTINGS = THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER
@@ -211,7 +224,10 @@ CELL_GDS = $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call 
 
 finish: $(BUILD)/final.gds
 
-$(BUILD)/final.odb: $(BUILD)/routed.odb flow/finish.tcl | $(LIBRARIES)
+$(STAMPS)/finish: $(BUILD)/routed.odb flow/finish.tcl FORCE
+	$(call stamp,THREADS VT_FLAVORS)
+
+$(BUILD)/final.odb: $(STAMPS)/finish | $(LIBRARIES)
 	$(OPENROAD) -log $(LOGS)/finish.log flow/finish.tcl
 
 # The layout's LEF paths in the .lyt count from the DEF's folder, so it is made beside the DEF.
@@ -221,7 +237,18 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 	    --output $(BUILD)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) --reference-dir $(BUILD)
 	GDS_ALLOW_EMPTY='$(MACRO_MASTER)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final.def \
 	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
-	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py
+	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1
+	grep -q "No orphan cells" $(LOGS)/gds.log
+
+# POWER SOURCES
+# The bump feed points that the grid stage writes are committed for sign-off, and must match.
+power-sources: $(BUILD)/pdn.odb
+	{ echo "# Generated by flow/pdn.tcl through 'make power-sources': the M9 points under each bump."; \
+	    cat $(BUILD)/bump_sources.toml; } > signoff/power_sources.toml
+
+check-power-sources: $(BUILD)/pdn.odb
+	{ echo "# Generated by flow/pdn.tcl through 'make power-sources': the M9 points under each bump."; \
+	    cat $(BUILD)/bump_sources.toml; } | diff -q - signoff/power_sources.toml
 
 # PICTURE
 # The layout picture in runs/ is made here from the placed DEF.
@@ -229,16 +256,45 @@ picture: $(BUILD)/placed.odb
 	klayout -zz -rd def_file=$(BUILD)/placed.def -rd png_file=runs/placed.png -r flow/picture.py
 
 # CHECKS
-check-floorplan: $(BUILD)/placed.odb
-	python3 checks/floorplan.py --config flow/config.mk --def $(BUILD)/placed.def --lef $(TECH_LEF) $(CELL_LEFS)
+LEFS = $(TECH_LEF) $(CELL_LEFS)
 
-check-scan: $(BUILD)/stitched.odb
-	python3 checks/scan.py --def $(BUILD)/stitched.def --lef $(CELL_LEFS)
+check-floorplan: $(BUILD)/placed.odb
+	python3 checks/floorplan.py --config flow/config.mk --def $(BUILD)/placed.def --lef $(LEFS)
+
+check-scan: $(BUILD)/placed.odb
+	python3 checks/scan.py --def $(BUILD)/placed.def --lef $(CELL_LEFS)
+
+check-final: $(BUILD)/final.odb
+	python3 checks/floorplan.py --config flow/config.mk --def $(BUILD)/final.def --final --lef $(LEFS)
+
+# Clock arrivals at every register, one mode and corner a session.
+CLOCK_REPORTS = $(foreach mode,func bist,$(foreach corner,ss ff,$(REPORTS)/clocks_$(mode)_$(corner).txt))
+
+check-clocks: $(CLOCK_REPORTS)
+	python3 checks/clocks.py --reports $(REPORTS)
+
+$(REPORTS)/clocks_%.txt: $(BUILD)/final.odb flow/clock_report.tcl $(SDC_FILES) | $(LIBRARIES)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) DB=$< \
+	    $(OPENROAD) -log $(LOGS)/clocks_$*.log flow/clock_report.tcl
 
 early: $(BUILD)/placed.odb
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/placed.odb
 
-ci: place early check-floorplan
+ci: place early check-floorplan check-scan
+
+# SIGN-OFF
+# signoff judges the layout, and the own checks cover what it does not measure. Every check
+# runs even when an earlier one fails.
+OWN_CHECKS = check-power-sources check-final check-scan-final check-scan-shift check-x-rtl check-x check-clocks
+
+checks:
+	status=0; for target in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target || { echo "FAILED: $$target"; status=1; }; \
+	done; exit $$status
+
+signoff: $(BUILD)/final.gds
+	status=0; signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)

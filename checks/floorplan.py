@@ -114,6 +114,8 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--final", action="store_true",
+                        help="routed layout: fill is left out and the tree and repair growth is allowed")
     args = parser.parse_args()
 
     results = []
@@ -129,6 +131,8 @@ def main():
         number = lambda key: float(settings[key])
         utilization = number("UTILIZATION")
         tolerance = number("UTILIZATION_TOLERANCE")
+        growth = number("UTILIZATION_GROWTH")
+        slvt_limit = number("SLVT_MAX_PCT")
         aspect = number("ASPECT_RATIO")
         aspect_tolerance = number("ASPECT_TOLERANCE")
         macro_master = settings["MACRO_MASTER"]
@@ -148,15 +152,29 @@ def main():
     components = design["components"]
 
     # UTILIZATION
-    missing = sorted({component["master"] for component in components if component["master"] not in sizes})
+    # Fill is left out. After the tree and hold repair the cells may grow past the sizing figure.
+    filled = [c for c in components if not re.match(r"(FILLER|DECAP)", c["master"])]
+    missing = sorted({component["master"] for component in filled if component["master"] not in sizes})
     if missing:
         check("utilization", False, f"no LEF size for {', '.join(missing[:5])}")
     else:
-        area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in components)
+        area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in filled)
         core_area = (core_x2 - core_x1) * (core_y2 - core_y1)
         percent = 100.0 * area / core_area
-        check("utilization", abs(percent - utilization) <= tolerance,
-              f"{percent:.1f}% of {core_area:.0f} um2, planned {utilization:g} +- {tolerance:g}")
+        low, high = (utilization, utilization + growth) if args.final else (utilization - tolerance, utilization + tolerance)
+        check("utilization", low <= percent <= high,
+              f"{percent:.1f}% of {core_area:.0f} um2 (cells, taps and macros {area:.0f} um2), allowed {low:g} to {high:g}")
+
+    # THRESHOLD VOLTAGE
+    logic = [c for c in filled if c["master"] != macro_master and not c["master"].startswith("TAPCELL")]
+    slvt = [c for c in logic if c["master"].endswith("_SL")]
+    if not logic:
+        check("SLVT share", False, "no standard cells")
+    else:
+        share = 100.0 * len(slvt) / len(logic)
+        flavors = sorted({c["master"].rsplit("_", 1)[-1] for c in logic})
+        check("SLVT share", share <= slvt_limit,
+              f"{len(slvt)} of {len(logic)} cells, {share:.1f}%, limit {slvt_limit:g}%, flavors {' '.join(flavors)}")
 
     # OUTLINE
     ratio = (die_x2 - die_x1) / (die_y2 - die_y1)

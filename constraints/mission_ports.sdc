@@ -15,6 +15,10 @@ set_input_delay {*}$smp_clock -max 5000 $test_inputs
 set_input_delay {*}$smp_clock -min 0 $test_inputs
 set_output_delay {*}$smp_clock -max 5000 [get_ports {scan_out[*]}]
 set_output_delay {*}$smp_clock -min 0 [get_ports {scan_out[*]}]
+# The scan inputs reach only the first SI pin of each chain, and that flop takes D while scan_en
+# is held low, so their 5 ns tester budget is checked for setup in the shift and capture modes
+# alone. Hold stays timed.
+set_false_path -setup -from [get_ports {scan_in[*]}]
 
 # PCLK PORTS
 set apb_clock [at_mean_arrival pclk]

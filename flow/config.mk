@@ -78,6 +78,8 @@ SCAN_CHAINS = 16
 
 # CLOCK TREE
 CTS_BUFFER = BUFx12_ASAP7_75t_L
+CTS_CLUSTER_SIZE = 20
+CTS_CLUSTER_DIAMETER = 30
 HOLD_MARGIN = 5
 
 # ROUTING
@@ -89,4 +91,7 @@ ROUTE_ADJUST_UPPER = 0.15
 # CHECKS
 # points, for the taps and port, tie and repair buffers added after sizing
 UTILIZATION_TOLERANCE = 3
+# points allowed above the sizing figure on the routed layout, for the clock tree and hold repair
+UTILIZATION_GROWTH = 6
+SLVT_MAX_PCT = 35
 ASPECT_TOLERANCE = 0.01

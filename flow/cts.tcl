@@ -29,9 +29,12 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
-# Dummy loads stop the tree builder with CTS-0118 (no physical master for INVx3), so none are used.
+# The twelve clock gates form their own branch, so levels are balanced across it. Leaf clusters of
+# 20 sinks within 30 um keep each BUFx12 leaf on a short M4 and M5 spread. Dummy loads stop the
+# tree builder with CTS-0118 (no physical master for INVx3), so none are used.
 clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
-    -sink_clustering_enable -dont_use_dummy_load
+    -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -balance_levels -dont_use_dummy_load
 repair_clock_nets
 
 # SRAM TAPS

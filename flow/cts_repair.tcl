@@ -1,12 +1,9 @@
-read_db $::env(BUILD)/clock_tree.odb
+read_db $::env(BUILD)/$::env(IN_DB)
 source flow/platform.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
-read_sdc constraints/func.sdc
-
-if {![info exists ::env(HOLD_MARGIN)]} {
-    set ::env(HOLD_MARGIN) 5
-}
+set mode $::env(MODE)
+read_sdc constraints/$mode.sdc
 
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -18,16 +15,20 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
 estimate_parasitics -placement
 
 # REPAIR
+# Setup is repaired in the mission mode. The scan modes add hold repair only, for the chain
+# links, the scan ports and the crossings, which are synchronous at the tester's 10 ns.
 set cells_before [llength [get_cells *]]
-repair_timing -setup
+if {$mode eq "func"} {
+    repair_timing -setup
+}
 set cells_setup [llength [get_cells *]]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set cells_hold [llength [get_cells *]]
-puts "cells added by setup repair [expr {$cells_setup - $cells_before}], by hold repair [expr {$cells_hold - $cells_setup}]"
+puts "$mode: cells added by setup repair [expr {$cells_setup - $cells_before}], by hold repair [expr {$cells_hold - $cells_setup}]"
 
 # DETAILED PLACEMENT
 detailed_placement
@@ -46,11 +47,11 @@ foreach scene {ss ff} {
                 -endpoint_path_count 1 -slack_max 0] {
             set total [expr {$total + [get_property $path slack]}]
         }
-        puts [format "%-3s %-5s WNS %8.1f ps  TNS %10.1f ps" $scene \
+        puts [format "%-7s %-3s %-5s WNS %8.1f ps  TNS %10.1f ps" $mode $scene \
             [expr {$side eq "max" ? "setup" : "hold"}] $worst $total]
     }
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
-write_db $::env(BUILD)/cts.odb
+write_db $::env(BUILD)/$::env(OUT_DB)

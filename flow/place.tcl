@@ -22,30 +22,5 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 repair_tie_fanout [lindex $::env(TIE_LOW) 0]/[lindex $::env(TIE_LOW) 1]
 repair_tie_fanout [lindex $::env(TIE_HIGH) 0]/[lindex $::env(TIE_HIGH) 1]
 
-# REPAIR
-# Slew and load repair skips nets held by case analysis, so test_mode and scan_en are freed
-# while their trees are buffered, and held again for the reports.
-estimate_parasitics -placement
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-
-# DETAILED PLACEMENT
-# The detailed placer takes every blockage as hard, so the partial blockages over the macro pin
-# channels are lifted once global placement has left room there.
-foreach blockage [[ord::get_db_block] getBlockages] {
-    odb::dbBlockage_destroy $blockage
-}
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-# REPORTS
-estimate_parasitics -placement
-report_design_area
-report_tns
-report_wns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-write_db $::env(BUILD)/placed.odb
-write_def $::env(BUILD)/placed.def
+# The scan chains are stitched on this placement, and the stitch stage repairs and legalizes.
+write_db $::env(BUILD)/global_placed.odb

@@ -1,5 +1,8 @@
 set_thread_count $::env(THREADS)
-read_db $::env(BUILD)/placed.odb
+read_db $::env(BUILD)/global_placed.odb
+source flow/platform.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_sdc constraints/func.sdc
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -335,10 +338,26 @@ for {set i 0} {$i < $chain_count} {incr i} {
 
 set hpwl_stitched [total_hpwl $block]
 
-# LEGALIZATION
+# REPAIR
+# Slew and load repair skips nets held by case analysis, so test_mode and scan_en are freed
+# while their trees are buffered, and held again for the reports.
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# DETAILED PLACEMENT
+# The detailed placer takes every blockage as hard, so the partial blockages over the macro pin
+# channels are lifted once global placement has left room there.
+foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 detailed_placement
 optimize_mirroring
-check_placement
+check_placement -verbose
 global_connect
 
 # REPORT
@@ -351,7 +370,7 @@ puts $report [format "placed signal HPWL  %.0f um" [expr {$hpwl_placed / double(
 puts $report [format "port links          %.0f um" [expr {$port_wire / double($dbu)}]]
 puts $report [format "stitch HPWL         %.0f um, %.2f%% of the placed signal HPWL" \
     [expr {($hpwl_stitched - $hpwl_placed) / double($dbu)}] [expr {100.0 * ($hpwl_stitched - $hpwl_placed) / $hpwl_placed}]]
-puts $report [format "legalized HPWL      %.0f um" [expr {$hpwl_legal / double($dbu)}]]
+puts $report [format "placed HPWL          %.0f um" [expr {$hpwl_legal / double($dbu)}]]
 puts $report ""
 foreach line $chain_report {
     puts $report $line
@@ -371,6 +390,12 @@ for {set i 0} {$i < $chain_count} {incr i} {
 }
 close $order
 
-write_db $::env(BUILD)/stitched.odb
-write_def $::env(BUILD)/stitched.def
-write_verilog $::env(BUILD)/stitched.v
+# TIMING
+estimate_parasitics -placement
+report_design_area
+report_tns
+report_wns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(BUILD)/placed.odb
+write_def $::env(BUILD)/placed.def

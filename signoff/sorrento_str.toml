@@ -1,10 +1,13 @@
-include = "signoff/sorrento_str.limits.toml"
+include = ["signoff/sorrento_str.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+
+[vars]
+layout = "build/flow/final"
 
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/placed.odb"
-gds = "build/flow/final.gds"
+odb = "$layout.odb"
+gds = "$layout.gds"
 
 [[macro]]
 name = "fakeram7_64x21"
@@ -44,3 +47,41 @@ reason = "asynchronous reset ports, each through a two-flop str_sync in its own 
 scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 resets the TAP with TCK parked, so trst_n drives the asynchronous reset pins of the TAP state, instruction and request flops directly"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb.*", "u_mbist.*", "u_tap.*"]
+modes = ["capture"]
+reason = "in capture the tester drives clk_smp, pclk and tck as one synchronous group at 10 ns, and the SDC times these paths as ordinary synchronous paths"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request_reg", "u_apb.acknowledge_reg", "u_apb.locked_launch_reg", "u_apb.reset_launch_reg", "u_apb.slip_gray[*]_reg", "u_mbist.done_reg", "u_mbist.running_reg", "u_tap.bist_request_reg"]
+reason = "single-bit levels of the configuration handshake, the lock and reset flags, the BIST request, running and done flags, and the Gray-coded slip count, each into a two-flop str_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.shadow_rate[*]_reg", "u_apb.shadow_gain[*]_reg", "u_apb.shadow_enable_reg"]
+reason = "shadow registers are held while the synchronized request is high, and the clk_smp stage registers load only on that request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail[*]_reg"]
+to = ["u_tap.data_shift[*]_reg"]
+reason = "the fail flags stop changing before done is raised, and the TAP status passes them only while its synchronized done flag is high"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes from one clock to another"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[26]", "apb_prdata[27]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "no register defines these read bits, so they read as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has writable bits above bit 23"
