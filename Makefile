@@ -4,7 +4,7 @@ SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: check-clocks check-final power-sources check-power-sources signoff checks synth floorplan pdn ir_estimate scan place cts route route_timing finish timing check-floorplan check-scan early ci picture clean FORCE
+.PHONY: check-scan-final check-scan-shift check-clocks check-final power-sources check-power-sources signoff checks synth floorplan pdn ir_estimate scan place cts route route_timing finish timing check-floorplan check-scan early ci picture clean FORCE
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR = /tmp
@@ -262,7 +262,15 @@ check-floorplan: $(BUILD)/placed.odb
 	python3 checks/floorplan.py --config flow/config.mk --def $(BUILD)/placed.def --lef $(LEFS)
 
 check-scan: $(BUILD)/placed.odb
-	python3 checks/scan.py --def $(BUILD)/placed.def --lef $(CELL_LEFS)
+	python3 checks/scan.py --def $(BUILD)/placed.def --lef $(CELL_LEFS) --placed
+
+check-scan-final: $(BUILD)/final.odb
+	python3 checks/scan.py --def $(BUILD)/final.def --lef $(CELL_LEFS)
+
+# Shift through every chain of the routed netlist.
+check-scan-shift: $(BUILD)/final.odb
+	$(MAKE) -s -C tests/scan shift NETLIST=$(CURDIR)/$(BUILD)/final.v CHAINS=$(CURDIR)/$(REPORTS)/scan_chains.txt \
+	    OUT=$(CURDIR)/build/scan_check/shift
 
 check-final: $(BUILD)/final.odb
 	python3 checks/floorplan.py --config flow/config.mk --def $(BUILD)/final.def --final --lef $(LEFS)

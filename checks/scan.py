@@ -10,22 +10,50 @@ PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
 SYNC_FIRST_STAGE = re.compile(r"_sync\.stage1_reg$")
 
 
-def read_directions(paths):
-    directions = defaultdict(dict)
-    for path in paths:
-        macro = pin = None
-        with open(path) as file:
-            for line in file:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    macro = words[1]
-                elif len(words) >= 2 and words[0] == "PIN" and macro:
-                    pin = words[1]
-                elif len(words) >= 2 and words[0] == "DIRECTION" and macro and pin:
-                    directions[macro][pin] = words[1]
-                elif len(words) >= 2 and words[0] == "END" and words[1] == pin:
-                    pin = None
-    return directions
+class Library:
+    def __init__(self, paths):
+        self.directions = defaultdict(dict)
+        self.size = {}
+        self.pin_center = defaultdict(dict)
+        for path in paths:
+            macro = pin = None
+            box = None
+            with open(path) as file:
+                for line in file:
+                    words = line.split()
+                    if len(words) >= 2 and words[0] == "MACRO":
+                        macro = words[1]
+                    elif len(words) >= 4 and words[0] == "SIZE" and macro:
+                        self.size[macro] = (float(words[1]), float(words[3]))
+                    elif len(words) >= 2 and words[0] == "PIN" and macro:
+                        pin = words[1]
+                        box = None
+                    elif len(words) >= 2 and words[0] == "DIRECTION" and macro and pin:
+                        self.directions[macro][pin] = words[1]
+                    elif words[:1] in (["RECT"], ["POLYGON"]) and macro and pin:
+                        numbers = [float(word) for word in words[1:] if re.match(r"^-?[\d.]+$", word)]
+                        xs, ys = numbers[0::2], numbers[1::2]
+                        if box is None:
+                            box = [min(xs), min(ys), max(xs), max(ys)]
+                        else:
+                            box = [min(box[0], *xs), min(box[1], *ys), max(box[2], *xs), max(box[3], *ys)]
+                    elif len(words) >= 2 and words[0] == "END" and words[1] == pin:
+                        if box is not None:
+                            self.pin_center[macro][pin] = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+                        pin = None
+
+
+# DEF orientation as a map of a point in the cell, before the shift back into the placed box
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y),
+    "S": lambda x, y: (-x, -y),
+    "W": lambda x, y: (-y, x),
+    "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y),
+    "FS": lambda x, y: (x, -y),
+    "FW": lambda x, y: (-y, -x),
+    "FE": lambda x, y: (y, x),
+}
 
 
 def section(text, name):
@@ -35,14 +63,68 @@ def section(text, name):
     return [part.strip() for part in match.group(1).split(";") if part.strip().startswith("-")]
 
 
+def routed_length(net, text):
+    # Sum of the segment lengths of every path of the net's regular wiring, in DEF units.
+    tokens = re.findall(r"[()]|[^\s()]+", text)
+    total = 0
+    routing = False
+    point = None
+    position = 0
+    while position < len(tokens):
+        token = tokens[position]
+        if token == "+":
+            routing = tokens[position + 1] in ("ROUTED", "FIXED", "COVER", "NOSHIELD")
+            point = None
+            position += 3 if routing else 2
+        elif not routing:
+            position += 1
+        elif token == "NEW":
+            point = None
+            position += 2
+        elif token in ("RECT", "VIRTUAL"):
+            close = tokens.index(")", position)
+            if token == "VIRTUAL":
+                point = (int(tokens[position + 2]), int(tokens[position + 3]))
+            position = close + 1
+        elif token in ("MASK", "STYLE", "TAPERRULE"):
+            position += 2
+        elif token == "(":
+            close = tokens.index(")", position)
+            values = tokens[position + 1:close]
+            if len(values) not in (2, 3):
+                raise ValueError(f"net {net}: cannot read routing point ( {' '.join(values)} )")
+            if point is None and "*" in values[:2]:
+                raise ValueError(f"net {net}: routing path starts with a * coordinate")
+            x = point[0] if values[0] == "*" else int(values[0])
+            y = point[1] if values[1] == "*" else int(values[1])
+            if point is not None:
+                total += abs(x - point[0]) + abs(y - point[1])
+            point = (x, y)
+            position = close + 1
+        else:
+            # a via, or TAPER
+            position += 1
+    return total
+
+
 class Design:
-    def __init__(self, def_path, directions):
+    def __init__(self, def_path, library):
         with open(def_path) as file:
             text = file.read()
+        units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+        if not units:
+            raise ValueError("no UNITS DISTANCE MICRONS")
+        self.dbu = int(units.group(1))
+        self.library = library
         self.master = {}
+        self.placement = {}
         for statement in section(text, "COMPONENTS"):
             words = statement.split()
             self.master[words[1]] = words[2]
+            place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+            if place:
+                self.placement[words[1]] = (int(place.group(1)), int(place.group(2)), place.group(3))
+        self.port_location = {}
         self.port_net = {}
         self.port_direction = {}
         self.output_ports = defaultdict(list)
@@ -50,6 +132,14 @@ class Design:
             words = statement.split()
             net = re.search(r"\+ NET (\S+)", statement)
             direction = re.search(r"\+ DIRECTION (\S+)", statement)
+            place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", statement)
+            shape = re.search(r"\+ LAYER \S+ (?:MASK \d+ )?\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+            if place:
+                x, y = int(place.group(1)), int(place.group(2))
+                if shape:
+                    x += (int(shape.group(1)) + int(shape.group(3))) // 2
+                    y += (int(shape.group(2)) + int(shape.group(4))) // 2
+                self.port_location[words[1]] = (x, y)
             if net:
                 self.port_net[words[1]] = net.group(1)
                 self.port_direction[words[1]] = direction.group(1) if direction else None
@@ -59,11 +149,20 @@ class Design:
         self.net_of = {}
         self.sinks = defaultdict(list)
         self.driver = {}
+        self.terminals = defaultdict(list)
+        self.supply = set()
+        self.wire = {}
         for statement in section(text, "NETS"):
-            head = statement.split("+", 1)[0]
+            head, _, tail = statement.partition("+")
             words = head.split()
             net = words[1]
+            use = re.search(r"\+ USE (\S+)", statement)
+            if use and use.group(1) in ("POWER", "GROUND"):
+                self.supply.add(net)
+            if re.search(r"\+ (ROUTED|FIXED|COVER|NOSHIELD) ", statement):
+                self.wire[net] = routed_length(net, "+" + tail)
             for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+                self.terminals[net].append((inst, pin))
                 if inst == "PIN":
                     if self.port_direction.get(pin) == "INPUT":
                         self.driver[net] = ("PIN", pin)
@@ -71,7 +170,7 @@ class Design:
                 macro = self.master.get(inst)
                 if macro is None:
                     raise ValueError(f"net {net}: unknown component {inst}")
-                direction = directions.get(macro, {}).get(pin)
+                direction = library.directions.get(macro, {}).get(pin)
                 if direction is None:
                     raise ValueError(f"no LEF direction for {macro} pin {pin}")
                 self.net_of[(inst, pin)] = net
@@ -79,7 +178,8 @@ class Design:
                     self.driver[net] = (inst, pin)
                 else:
                     self.sinks[net].append((inst, pin))
-        self.directions = directions
+        self.directions = library.directions
+        self.stitch_nets = {}
 
     def root(self, net, through):
         # Walk back to a port through cells that only pass the signal on.
@@ -135,6 +235,97 @@ class Design:
                 return port
         return None
 
+    def location(self, inst, pin):
+        if inst == "PIN":
+            return self.port_location.get(pin)
+        place = self.placement.get(inst)
+        master = self.master[inst]
+        center = self.library.pin_center.get(master, {}).get(pin)
+        if place is None or center is None or master not in self.library.size or place[2] not in ORIENTATIONS:
+            return None
+        x, y, orientation = place
+        turn = ORIENTATIONS[orientation]
+        width, height = self.library.size[master]
+        corners = [turn(*corner) for corner in ((0, 0), (width, height))]
+        px, py = turn(*center)
+        return (round(x + (px - min(c[0] for c in corners)) * self.dbu),
+                round(y + (py - min(c[1] for c in corners)) * self.dbu))
+
+    def stitch_sink(self, inst, pin):
+        # SI pins, lockup latch and scan_out gate inputs, and buffers that feed only these
+        if inst == "PIN":
+            return False
+        master = self.master[inst]
+        if master.startswith("SDFH"):
+            return pin == "SI"
+        if master.startswith("DLL"):
+            return True
+        if master.startswith("AND2"):
+            return self.output_port(inst) is not None
+        if PASS_THROUGH.match(master) and pin == "A" and (inst, "Y") in self.net_of:
+            return self.stitch_only(self.net_of[(inst, "Y")])
+        return False
+
+    def stitch_only(self, net):
+        if net not in self.stitch_nets:
+            self.stitch_nets[net] = False
+            self.stitch_nets[net] = (bool(self.sinks[net]) and not self.output_ports[net]
+                                     and all(self.stitch_sink(inst, pin) for inst, pin in self.sinks[net]))
+        return self.stitch_nets[net]
+
+
+def hpwl(points):
+    xs = [point[0] for point in points]
+    ys = [point[1] for point in points]
+    return max(xs) - min(xs) + max(ys) - min(ys)
+
+
+def wire_share(design, limit):
+    errors = []
+    print()
+    print("stitch wire")
+    if not design.wire:
+        print("  no net carries routing: the DEF is not routed, so the share is not measured")
+        return ["stitch wire: the DEF has no routing on its nets"]
+    signal = [net for net in design.terminals if net not in design.supply]
+    unrouted = {net for net in signal if net not in design.wire and len(design.terminals[net]) > 1}
+    total = sum(design.wire.get(net, 0) for net in signal)
+
+    only = [net for net in signal if design.stitch_only(net)]
+    stitch_routed = sum(design.wire.get(net, 0) for net in only)
+    if unrouted:
+        errors.append(f"stitch wire: {len(unrouted)} multi-pin signal nets without routing, first {sorted(unrouted)[0]}")
+
+    # A functional net that also feeds a stitch pin is charged with the growth of its
+    # bounding box, because its routing cannot be split between the two uses.
+    mixed = 0
+    increase = 0
+    for net in signal:
+        if net in only or not any(design.stitch_sink(inst, pin) for inst, pin in design.sinks[net]):
+            continue
+        points = [(inst, pin, design.location(inst, pin)) for inst, pin in design.terminals[net]]
+        unplaced = [f"{inst}/{pin}" for inst, pin, point in points if point is None]
+        if unplaced:
+            errors.append(f"stitch wire: net {net} has no location for {unplaced[0]}")
+            continue
+        functional = [point for inst, pin, point in points if not design.stitch_sink(inst, pin)]
+        mixed += 1
+        increase += hpwl([point for _, _, point in points]) - (hpwl(functional) if functional else 0)
+
+    stitch = stitch_routed + increase
+    share = 100.0 * stitch / total if total else float("inf")
+    print(f"  stitch-only nets                 {len(only):6}  routed wire   {stitch_routed / design.dbu:9.1f} um")
+    print(f"  functional nets with stitch pins {mixed:6}  HPWL increase {increase / design.dbu:9.1f} um (estimate)")
+    print(f"  stitch wire                                    {stitch / design.dbu:17.1f} um")
+    print(f"  signal nets                      {len(signal):6}  routed wire   {total / design.dbu:9.1f} um")
+    print(f"  multi-pin signal nets without routing {len(unrouted)}")
+    print(f"  stitch share                                   {share:16.2f} % (limit {limit:.2f} %)")
+    if total == 0:
+        errors.append("stitch wire: no routed signal wire")
+    elif share > limit:
+        errors.append(f"stitch wire is {share:.2f}% of the routed signal wire, above the {limit:.2f}% limit")
+    return errors
+
 
 def trace(design, index, errors):
     flops, lockups, end = [], [], None
@@ -180,10 +371,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--stitch-limit", type=float, default=3.0,
+                        help="largest stitch wire, in percent of the routed signal wire")
+    parser.add_argument("--placed", action="store_true",
+                        help="placed DEF: judge the chains alone, since the wire share needs routing")
     args = parser.parse_args()
 
     try:
-        design = Design(args.def_path, read_directions(args.lef))
+        design = Design(args.def_path, Library(args.lef))
     except (OSError, ValueError) as error:
         sys.exit(f"FAIL: cannot read the design: {error}")
 
@@ -255,11 +450,21 @@ def main():
     for name in left_out:
         print(f"  {name} ({design.master[name]})")
 
-    if errors:
+    print(f"chains {CHAINS}, lengths {min(lengths)} to {max(lengths)}")
+
+    if args.placed:
+        print("stitch wire: not judged on a placed DEF")
+        wire_errors = []
+    else:
+        wire_errors = wire_share(design, args.stitch_limit)
+
+    if errors or wire_errors:
         for error in errors[:40]:
             print("FAIL:", error)
         if len(errors) > 40:
             print(f"FAIL: {len(errors) - 40} more")
+        for error in wire_errors:
+            print("FAIL:", error)
         sys.exit(1)
     print("PASS")
 

@@ -463,6 +463,17 @@ Test
   the project's own scripts. 16 chains balanced within one flop, ordered by placement, with a
   DLLx1 lockup latch wherever a chain changes clock. Clock gates are ICGx1 cells with the test
   enable on scan_en. The scan ports are declared in the RTL with outputs tied low.
+- The stitch runs on the global placement, before repair and legalization, so the chains feed the
+  clock tree and every later stage. Each chain starts at its scan_in port and takes next the flop
+  whose SI adds least to the wire of the previous QN net. The last QN drives scan_out through an
+  AND with test_mode. The nine TAP flops with an asynchronous reset and the falling-edge tdo flop
+  have no scan twin and stay out of the chains.
+- Hold is repaired after the clock tree in func, then in shift and in capture, one mode a session.
+  In capture the tester's three clocks are one synchronous group, so the crossings, which func
+  leaves without a hold check, get their hold buffers there.
+- In func and bist, scan_in is timed for hold only. Its only load is the first SI of a chain,
+  which the flop ignores while scan_en is low, and the 5 ns tester budget is timed for setup in
+  shift and capture.
 - Memory BIST: one March C- engine on clk_smp runs all twelve macros in parallel at speed, with
   solid backgrounds (all zeros and all ones). The elements are up(w0), up(r0,w1), up(r1,w0),
   down(r0,w1), down(r1,w0), up(r0), 10 operations per word, 640 per macro. A sticky fail flag is
@@ -529,3 +540,13 @@ Clocking
 clk_smp enters at the centre of the south edge. The placement runs with ideal clocks. The tree
 must reach every flop and macro clock pin within 350 ps with a skew of at most 80 ps in func and
 bist. Signals route on M2 to M7, with clock nets from M4 up.
+
+- The trunk is the tree builder's H-tree over the register spread, with BUFx12 at the root and
+  at every level, routed on M4 to M7. Its wire is estimated on M5 (19 ohm/um against the
+  platform's default of 51), which gives the builder realistic delays for the long segments. No
+  trunk buffer is placed by hand.
+- The twelve clock gates hang on their own branch of the trunk, so the builder balances levels
+  across gated and free branches. Leaf clusters hold 20 sinks within 30 um.
+- The SRAM clock pins leave the net before the tree is built and each gets a buffer driven from
+  the nearest leaf of the ungated register tree, so the macros see the same number of stages as
+  the flops around them. The builder would otherwise give them a macro tree of their own.

@@ -85,3 +85,8 @@ reason = "no register defines these read bits, so they read as zero"
 what = "unread_input"
 names = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no register has writable bits above bit 23"
+
+# SYNTHESIS
+[[retimed]]
+registers = ["u_accumulator.*", "u_estimator.*", "u_squarer.*", "u_window.*", "u_interp_a.*", "u_interp_b.*", "u_symbol_out.*"]
+reason = "synthesis drops register bits that are constant or never read and merges equal ones in these pipelines (opt_dff, wreduce), so they have no partner bit by bit and are compared over random runs"
