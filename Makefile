@@ -4,7 +4,7 @@ SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: check-scan-final check-scan-shift check-clocks check-final power-sources check-power-sources signoff checks synth floorplan pdn ir_estimate scan place cts route route_timing finish timing check-floorplan check-scan early ci picture clean FORCE
+.PHONY: check-x-rtl check-x check-scan-final check-scan-shift check-clocks check-final power-sources check-power-sources signoff checks synth floorplan pdn ir_estimate scan place cts route route_timing finish timing check-floorplan check-scan early ci picture clean FORCE
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR = /tmp
@@ -271,6 +271,13 @@ check-scan-final: $(BUILD)/final.odb
 check-scan-shift: $(BUILD)/final.odb
 	$(MAKE) -s -C tests/scan shift NETLIST=$(CURDIR)/$(BUILD)/final.v CHAINS=$(CURDIR)/$(REPORTS)/scan_chains.txt \
 	    OUT=$(CURDIR)/build/scan_check/shift
+
+# Four-state check of the control outputs after reset.
+check-x-rtl:
+	python3 tests/xcheck/run.py --design rtl --build build/xcheck
+
+check-x: $(BUILD)/final.odb
+	python3 tests/xcheck/run.py --design gates --netlist $(BUILD)/final.v --build build/xcheck
 
 check-final: $(BUILD)/final.odb
 	python3 checks/floorplan.py --config flow/config.mk --def $(BUILD)/final.def --final --lef $(LEFS)
