@@ -526,8 +526,9 @@ Power grid
 ~~~~~~~~~~
 
 M1 and M2 carry the followpins. Straps run on M5 (5.4 um pitch, and 1.2 um over the macros, where
-they join the macros' M4 supply bars), M6 (5.4 um), M7 (10.8 um) and M8 and M9 (2 um wide at a
-5 um pitch), since M8 and M9 carry no signals. Bumps sit on a 50 um checkerboard from the block
+they join the macros' M4 supply bars), M6 and M7 (2.7 um) and M8 and M9 (2 um wide at a 5 um
+pitch), since M8 and M9 carry no signals. Each SRAM draws its current from an area of 62 um2, so
+M6 and M7 are dense enough that the macros' M5 straps reach M7 within 1.35 um. Bumps sit on a 50 um checkerboard from the block
 origin, VDD at (25, 25) um, and each bump feeds the M9 straps of its net inside a 16 um square.
 
 The static drop limit is 2.4% at the workload's power (3% at 1.25 times that power). The estimate

@@ -44,10 +44,13 @@ PINS_SCAN = south 0.63 0.97 test_mode scan_en scan_in* scan_out*
 RAIL_WIDTH = 0.018
 M5_WIDTH = 0.12
 M5_PITCH = 5.4
+# M6 and M7 at 2.7 um bring the SRAMs' supply up from their M5 straps within 1.35 um. At 5.4
+# and 10.8 um the drop at the macros was 3.4% (probe-1); at 2.7 it was 1.9%. Signals use under
+# 5% of either layer.
 M6_WIDTH = 0.288
-M6_PITCH = 5.4
+M6_PITCH = 2.7
 M7_WIDTH = 0.544
-M7_PITCH = 10.8
+M7_PITCH = 2.7
 # M8 and M9 carry no signals. At the widest strap the rules allow and a 5 um pitch the
 # estimated drop was 1.6%, against 2.6% at 1.6 um and 8 um.
 M8_WIDTH = 2.0
