@@ -36,9 +36,10 @@ Causes and what followed:
   endpoints missed, by up to 161 ps at SS. The clock tree stage now repairs hold in func, shift
   and capture in turn (cts-2).
 - rtl. Synthesis drops constant and unread register bits and merges equal ones in the accumulator,
-  estimator, squarer, window, interpolator and symbol output pipelines, so those registers have no
-  partner bit by bit. They are listed under ``[[retimed]]``. The same check then passed (probe-rtl,
-  7 of 7 items, 17,462 compare points, 4 of them on 20,000 random cycles).
+  the interpolators and a few estimator, squarer, window and symbol output registers, so those
+  have no partner bit by bit. They are listed under ``[[retimed]]`` by the names that
+  ``points.txt`` gave. The same check then passed (probe-rtl2, 7 of 7 items, 17,697 compare
+  points, 4 of them on 20,000 random cycles). A first list by whole unit passed as well.
 - exceptions. The setup false path from scan_in matches nothing while the scan inputs are tied. It
   matches once the chains are stitched.
 - ir. The locked ``power.macro_mw`` of 1.2 mW is added to each SRAM's own Liberty power (3.09 mW
