@@ -198,12 +198,15 @@ proc improve_chain {order} {
 # Greedy walk from scan_in that takes next the flop whose SI adds the least to the bounding box
 # of the current QN net, with a tenth of the flop to flop distance to break ties. It stays in
 # one clock domain until that is used up, so every domain change costs one lockup latch.
+# The walk starts in clk_smp, the clock that the SDCs time scan_in against. A chain that began
+# on a pclk or tck flop would make scan_in a crossing that the setup exception in func leaves
+# unbounded.
 proc order_chain {names start} {
     set left $names
     set order {}
     lassign [concat $start $start] x_min y_min x_max y_max
     set here $start
-    set current ""
+    set current clk_smp
     set remaining [dict create]
     foreach name $names {
         dict incr remaining $::domain($name)
