@@ -82,7 +82,7 @@ Ports
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
      - tester
-     - 16 scan chains
+     - 16 scan chains, ``scan_out`` low while ``test_mode`` is low
 
 Sample stream
 -------------

@@ -341,6 +341,14 @@ for {set i 0} {$i < $chain_count} {incr i} {
 
 set hpwl_stitched [total_hpwl $block]
 
+# SCAN INPUT BUFFERS
+# The scan inputs were unread when the ports got their buffers, so each gets one here.
+for {set i 0} {$i < $chain_count} {incr i} {
+    set net_name [[[$block findBTerm scan_in\[$i\]] getNet] getName]
+    insert_buffer -net [get_nets $net_name] -buffer_cell BUFx2_ASAP7_75t_$::env(FIRST_VT) \
+        -buffer_name scan_in_buffer_${i}_ -net_name scan_in_buffered_${i}_
+}
+
 # REPAIR
 # Slew and load repair skips nets held by case analysis, so test_mode and scan_en are freed
 # while their trees are buffered, and held again for the reports.
