@@ -50,3 +50,15 @@ Causes and what followed:
   macro as the 7.8 mV seen away from the array, the drop at 1.2 mW per SRAM would be 11.6 mV
   (1.85%) on VDD and 12.2 mV (1.94%) on VSS. That is an estimate, not a run: the logic's share at
   the array is not measured, and the figures rest on the typical-only SRAM model.
+
+probe-ir-v1 rebuilt the grid of the same routed database with M6 and M7 at 2.7 um (the grid stage's
+commands run on that database in a scratch session, signal wires left as they were, so only the
+drop was judged) and ran ``signoff run --only ir`` on it:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 534 s
+   drop/VDD: 1.903 % (at most 2.4), 12 mV at hold1593 (80.649, 38.61)
+   drop/VSS: 1.9784 % (at most 2.4), 12.5 mV at clkbuf_sram_u_buffer_g_lane_0_g_bank_2_u_sram_u_macro (54.324, 69.66)
+
+So the macros' supply climbed to M7 through too little M6, and the flow takes M6 and M7 at 2.7 um.
