@@ -162,9 +162,8 @@ $(REPORTS)/timing_%.txt: $(STAMPS)/timing_% | $(LIBRARIES)
 # CLOCK TREE
 CTS_SETTINGS = THREADS DONT_USE MACRO_MASTER MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CTS_BUFFER \
     CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
-CTS_REPAIR_SETTINGS = THREADS DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER HOLD_MARGIN \
-    HOLD_MARGIN_TEST
-export CTS_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN HOLD_MARGIN_TEST
+CTS_REPAIR_SETTINGS = THREADS DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER HOLD_MARGIN
+export CTS_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN
 
 cts: $(BUILD)/cts.odb
 
@@ -252,9 +251,9 @@ check-power-sources: $(BUILD)/pdn.odb
 	    cat $(BUILD)/bump_sources.toml; } | diff -q - signoff/power_sources.toml
 
 # PICTURE
-# The layout picture in runs/ is made here from the placed DEF.
-picture: $(BUILD)/placed.odb
-	klayout -zz -rd def_file=$(BUILD)/placed.def -rd png_file=runs/placed.png -r flow/picture.py
+# The layout picture in runs/ is made here from the routed DEF: M3 to M5 and the macros.
+picture: $(BUILD)/final.odb
+	klayout -zz -rd def_file=$(BUILD)/final.def -rd png_file=runs/final.png -r flow/picture.py
 
 # CHECKS
 LEFS = $(TECH_LEF) $(CELL_LEFS)

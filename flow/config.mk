@@ -84,8 +84,6 @@ CTS_BUFFER = BUFx12_ASAP7_75t_L
 CTS_CLUSTER_SIZE = 20
 CTS_CLUSTER_DIAMETER = 30
 HOLD_MARGIN = 5
-# shift and capture, where flow-2 missed hold at two scan ports by 5.5 ps after extraction
-HOLD_MARGIN_TEST = 20
 
 # ROUTING
 # Global-route derating, heaviest where M1 pin access crowds M2 and M3.

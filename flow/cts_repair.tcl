@@ -26,10 +26,7 @@ if {$mode eq "func"} {
     repair_timing -setup
 }
 set cells_setup [llength [get_cells *]]
-# The scan modes take a wider margin: their hold paths are port and chain links with slack to spare
-# for setup, and the ports see the least delay after extraction.
-set margin [expr {$mode eq "func" ? $::env(HOLD_MARGIN) : $::env(HOLD_MARGIN_TEST)}]
-repair_timing -hold -hold_margin $margin
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set cells_hold [llength [get_cells *]]
 puts "$mode: cells added by setup repair [expr {$cells_setup - $cells_before}], by hold repair [expr {$cells_hold - $cells_setup}]"
 

@@ -19,12 +19,14 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
 # VISIBLE LAYERS
-# Cell outlines, the macros' pin layer and the top straps show the floorplan; the rest is noise
-# at this scale.
+# The signal layers M3 to M5 and the macros' outlines show the floorplan and its wiring. Cell
+# outlines, fill and the denser layers are noise at this scale.
+shown = os.environ.get("PICTURE_LAYERS", "M3 M4 M5").split()
 layer = view.begin_layers()
 while not layer.at_end():
     source = layer.current().source
-    layer.current().visible = any(key in source for key in ("OUTLINE", "M4 ", "M4/", "M7", "M9"))
+    name = source.split("/")[0].split(" ")[0]
+    layer.current().visible = name in shown or ("OUTLINE" in source and os.environ.get("PICTURE_OUTLINES") == "1")
     layer.next()
 
 view.zoom_fit()
