@@ -24,6 +24,36 @@ Runs
      - not run
      - 60,406 instances
      - synthesis-size
+   * - flow-2
+     - 84547f1
+     - GDS
+     - +14.2 ps (global route)
+     - 0
+     - +0.7 ps (global route)
+     - 0 on every layer
+     - 0 router violations, 174,701 um
+     - 7,436 um2, 57%
+     - flow-2
+   * - rehearsal (full sign-off on flow-2)
+     - c2e620a
+     - sign-off, every group
+     - +61.8 ps
+     - 0
+     - -5.5 ps (2 endpoints)
+     - 0
+     - drc pass, lvs pass
+     - 56.9%
+     - rehearsal
+   * - probe-1 (layout groups on route-1)
+     - 84547f1
+     - sign-off, layout and timing
+     - +52.6 ps
+     - 0
+     - -161.4 ps (shift, capture)
+     - 0
+     - drc pass, lvs pass
+     - 57%
+     - probe-1
    * - place-1, 6 taps
      - fe540e4
      - detailed placement
