@@ -4,7 +4,7 @@ SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: eco check-x-rtl check-x check-scan-final check-scan-shift check-clocks check-final power-sources check-power-sources signoff checks synth floorplan pdn ir_estimate scan place cts route route_timing finish timing check-floorplan check-scan early ci picture clean FORCE
+.PHONY: check-x-rtl check-x check-scan-final check-scan-shift check-clocks check-final power-sources check-power-sources signoff checks synth floorplan pdn ir_estimate scan place cts route route_timing finish timing check-floorplan check-scan early ci picture clean FORCE
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR = /tmp
@@ -219,28 +219,12 @@ $(STAMPS)/route: $(BUILD)/global_route.odb flow/route.tcl FORCE
 $(BUILD)/routed.odb: $(STAMPS)/route | $(LIBRARIES)
 	$(OPENROAD) -log $(LOGS)/route.log flow/route.tcl
 
-# HOLD ECO
-# Hold is repaired once more on the routed database with extracted parasitics, and only the
-# touched nets are routed again.
-ECO_SETTINGS = THREADS DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ECO_MODE ECO_HOLD_MARGIN \
-    ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER
-export ECO_MODE ECO_HOLD_MARGIN
-
-eco: $(BUILD)/eco.odb
-
-$(STAMPS)/eco: $(BUILD)/routed.odb flow/eco.tcl flow/platform.tcl $(SDC_FILES) FORCE
-	$(call stamp,$(ECO_SETTINGS))
-
-$(BUILD)/eco.odb: $(STAMPS)/eco | $(LIBRARIES)
-	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
-	grep -E "hold WNS|hold buffers added|nets rerouted" $(LOGS)/eco.log
-
 # FINISH
 CELL_GDS = $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 
 finish: $(BUILD)/final.gds
 
-$(STAMPS)/finish: $(BUILD)/eco.odb flow/finish.tcl FORCE
+$(STAMPS)/finish: $(BUILD)/routed.odb flow/finish.tcl FORCE
 	$(call stamp,THREADS VT_FLAVORS)
 
 $(BUILD)/final.odb: $(STAMPS)/finish | $(LIBRARIES)

@@ -91,12 +91,6 @@ ROUTE_ADJUST_M2 = 0.45
 ROUTE_ADJUST_M3 = 0.35
 ROUTE_ADJUST_UPPER = 0.15
 
-# HOLD ECO
-# Capture times the hold paths of shift too. The last misses of flow-2 were port paths that lost
-# about 10 ps between the placement estimate and extraction.
-ECO_MODE = capture
-ECO_HOLD_MARGIN = 2
-
 # CHECKS
 # points, for the taps and port, tie and repair buffers added after sizing
 UTILIZATION_TOLERANCE = 3

@@ -18,6 +18,15 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 estimate_parasitics -placement
 
+# SCAN PORT MARGIN
+# The scan port wires lost about 10 ps of hold between the placement estimate and extraction in
+# the rehearsal, so these repairs see their minimum delays 15 ps tighter than the SDC's.
+if {$mode ne "func"} {
+    set smp_clock [at_mean_arrival clk_smp]
+    set_input_delay {*}$smp_clock -min -15 [get_ports {scan_in[*]}]
+    set_output_delay {*}$smp_clock -min -15 [get_ports {scan_out[*]}]
+}
+
 # REPAIR
 # Setup is repaired in the mission mode. The scan modes add hold repair only, for the chain
 # links, the scan ports and the crossings, which are synchronous at the tester's 10 ns.
