@@ -4,7 +4,7 @@ SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: check-x-rtl check-x check-scan-final check-scan-shift check-clocks check-final power-sources check-power-sources signoff checks synth floorplan pdn ir_estimate scan place cts route route_timing finish timing check-floorplan check-scan early ci picture clean FORCE
+.PHONY: views check-x-rtl check-x check-scan-final check-scan-shift check-clocks check-final power-sources check-power-sources signoff checks synth floorplan pdn ir_estimate scan place cts route route_timing finish timing check-floorplan check-scan early ci picture clean FORCE
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR = /tmp
@@ -239,6 +239,16 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
 	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1
 	grep -q "No orphan cells" $(LOGS)/gds.log
+
+# HAND-OFF VIEWS
+# Netlist, abstract, SPEF, func SDC, a timing model per corner and the chain order for test.
+VIEWS = $(BUILD)/views
+views: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
+
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final.odb flow/views.tcl constraints/func.sdc | $(LIBRARIES)
+	@mkdir -p $(VIEWS)
+	CORNER=$* $(OPENROAD) -log $(LOGS)/views_$*.log flow/views.tcl
+	cp $(REPORTS)/scan_chains.txt $(VIEWS)/$(DESIGN)_chains.txt
 
 # POWER SOURCES
 # The bump feed points that the grid stage writes are committed for sign-off, and must match.
