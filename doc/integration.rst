@@ -8,26 +8,28 @@ in the project's runs table.
 Placement and power
 -------------------
 
-- The block is a 168.48 x 84.24 um rectangle (place-1), with sample pins on the west edge, symbol
+- The block is a 168.48 x 84.24 um rectangle (signoff-1), with sample pins on the west edge, symbol
   pins on the east edge and APB, clocks, JTAG and scan on the south edge. Pins are on M4 (west and
   east) and M5 (south).
-- Signals stay on M1 to M7. M8 and M9 carry only the VDD and VSS straps (2 um wide at a 5 um
-  pitch), and the M9 straps are the block's supply pins.
+- Signals stay on M2 to M7. M8 and M9 carry only the VDD and VSS straps (2 um wide at a 5 um
+  pitch), and the M9 straps are the block's supply pins. M6 and M7 carry dense straps (2.7 um
+  pitch), so little room is left there for routing over the block.
 - The bump array must lie on a 50 um checkerboard aligned to the block's origin, with sites at
   (25 + 50i, 25 + 50j) um and VDD at (25, 25) um. The SRAM array is centred between a VDD and a
   VSS site of that grid, and the drop estimate assumes each bump feeds the M9 straps inside a
   16 um square at its site.
-- The estimated static drop inside the block is 1.62% of the supply at the workload's power
-  (27.6 mW, of which 14.4 mW is SRAM). The limit of 2.4% is shared with the levels above, so the
-  chip's own drop comes on top.
+- The static drop inside the block is 2.12% of the supply (13.4 mV) at the workload's power of
+  68.1 mW at SS, with each SRAM counted at 4.29 mW (signoff-1). With the 1.2 mW per SRAM of the
+  requirements it is lower. The limit of 2.4% is the block's share, so the chip's own drop comes
+  on top. SRAM figures rest on the typical-only model and are estimates.
 
 Clocks and resets
 -----------------
 
 - clk_smp enters at the centre of the south edge. The top balances the block against the
-  channelizer and the equalizer, so the buses cross without retiming. After the first clock tree
-  (cts-1, placement parasitics) the insertion delay is 258.8 to 319.3 ps at SS and 147.3 to
-  185.9 ps at FF, against the 350 ps budget.
+  channelizer and the equalizer, so the buses cross without retiming. On the routed layout
+  (signoff-1, extracted) the insertion delay to every flop and SRAM is 255.6 to 297.5 ps at SS and
+  146.0 to 177.2 ps at FF, against the 350 ps budget, with a mean arrival of 262 ps at SS.
 - pclk and tck are asynchronous to clk_smp and to each other. In the scan modes the tester drives
   all three at 10 ns as one group.
 - rst_smp_n and presetn are synchronized inside the block. Each must be held low for at least four
@@ -44,7 +46,17 @@ Test
   chip's JEDEC code before tape-out. The block has no boundary register, so EXTEST and
   SAMPLE/PRELOAD select BYPASS; the pad ring provides the boundary scan.
 - The 16 scan chains run from scan_in[i] to scan_out[i], and scan_out is gated by test_mode. Each
-  chain holds 350 or 351 flops (stitch-1). Chains invert, because the scan flops have only QN.
+  chain holds 350 or 351 flops and starts in clk_smp. Five DLLx1 lockup latches sit where a chain
+  passes into pclk or tck (signoff-1), and every scan input has its own buffer. Chains invert, because the scan flops have only QN.
   tdo is held low while test_mode is high.
 - Memory BIST runs from the TAP (BIST_RUN, then BIST_STATUS) in about 646 clk_smp cycles, with
   clk_smp at speed.
+
+Hand-off views
+--------------
+
+``make views`` writes the routed netlist, the abstract LEF, the SPEF, the func SDC with the port
+budgets resolved against the built tree, a timing model for SS and one for FF, and the chain order
+(chain, clock and flop on each line) into build/flow/views, with the GDS beside them. Each timing
+model is written in a session with one corner loaded, from the clocks and the func case analysis
+alone, so no driving cell is counted into its arcs.

@@ -24,6 +24,26 @@ Runs
      - not run
      - 60,406 instances
      - synthesis-size
+   * - signoff-1 (make signoff, clone)
+     - 652f954
+     - GDS and full sign-off, SIGNOFF PASS
+     - +63.3 ps
+     - 0
+     - +0.2 ps
+     - 0 on every layer
+     - 0 router violations, 175,046 um; drc and lvs pass
+     - 6,627 um2 of cells, 741 um2 of macros, 56.7%
+     - signoff-1
+   * - eco-trial
+     - cb44efb
+     - hold ECO on flow-2, stopped
+     -
+     -
+     - -5.9 ps before
+     -
+     - 346,823 transient router violations
+     -
+     - eco-trial
    * - flow-2
      - 84547f1
      - GDS
@@ -165,4 +185,4 @@ Runs
      -
      - bench-and-mutants
 
-The layout picture (placed.png) is made by ``make picture`` from the placed DEF of place-1.
+The layout picture (final.png) is made by ``make picture`` from the routed DEF of signoff-1. placed.png is the placed DEF of place-1.

@@ -1,0 +1,52 @@
+Own checks and their failing inputs
+===================================
+
+Each check of the project's own was run once on a bad input and failed, as below. Bad inputs were
+copies in the build folder, never committed. Results on the signed-off layout are in signoff-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - output
+   * - checks/floorplan.py (SLVT share)
+     - route-1's final DEF with every cell renamed to its SLVT twin
+     - ``FAIL  SLVT share: 48786 of 48786 cells, 100.0%, limit 35%, flavors SL``
+   * - checks/floorplan.py (pin sides, earlier)
+     - a placed DEF with one pin moved (record in placement)
+     - FAIL on pin sides
+   * - checks/scan.py (chains)
+     - a stitched DEF with one lockup latch bypassed, and one with an SI pin moved back to scan_en
+       (record in scan-stitch)
+     - ``FAIL: chain 3: clk_smp to tck at u_tap.data_shift\[14\]_reg without a lockup latch``
+   * - checks/scan.py (stitch wire)
+     - route-1's routed DEF with a limit of 0.01%, the same DEF with its routing removed, and with one
+       net's routing removed
+     - ``FAIL: stitch wire is 0.02% of the routed signal wire, above the 0.01% limit``;
+       ``FAIL: stitch wire: the DEF has no routing on its nets``;
+       ``FAIL: stitch wire: 1 multi-pin signal nets without routing, first _00004_``
+   * - tests/scan (shift)
+     - the stitched netlist with chain 3's 101st SI moved to chain 5, and a chain report one flop
+       short on chain 12
+     - ``chain 3: 188 of 360 bits wrong``, ``chain 12: ... report length 350, simulated length 351``,
+       ``SCAN SHIFT FAIL``; an unknown cell and a missing netlist fail too
+   * - tests/xcheck (RTL)
+     - str_mbist's running flag without its reset
+     - FAIL: the STATUS read gives 0000000X
+   * - tests/xcheck (netlist)
+     - trst_n cut from the TAP reset gate, on the stitched and the routed netlist
+     - FAIL: m_axis_tvalid, m_axis_tkeep and tdo unknown at all 4,000 edges
+   * - checks/clocks.py
+     - a limit of 200 ps, a skew limit of 50 ps, a report with one SUMMARY removed, a missing
+       report, a malformed SINK line and a report cut short
+     - ``FAIL func ss clk_smp insertion 239.1..298.1 ps, limit 200 ps`` and the like, exit 1
+   * - check-power-sources
+     - a copy of signoff/power_sources.toml with one point moved by 0.5 um
+     - ``Files - and ... differ``, exit 1
+
+The four-state check on the RTL is weaker than on the netlist: with a reset that is X, the RTL's
+if/else takes the else branch, so the broken RTL kept its control outputs known and failed only on
+the APB read. The clock check measures bist with the BIST select free, because OpenSTA drops the
+rising edge through a clock gate whose enable case analysis holds high, and the tree is the same
+as in func.
