@@ -468,9 +468,13 @@ Test
   whose SI adds least to the wire of the previous QN net. The last QN drives scan_out through an
   AND with test_mode. The nine TAP flops with an asynchronous reset and the falling-edge tdo flop
   have no scan twin and stay out of the chains.
-- Hold is repaired after the clock tree in func, then in shift and in capture, one mode a session.
-  In capture the tester's three clocks are one synchronous group, so the crossings, which func
-  leaves without a hold check, get their hold buffers there.
+- Hold is repaired after the clock tree in func, then in shift and in capture, one mode a session,
+  with a 5 ps margin. In capture the tester's three clocks are one synchronous group, so the
+  crossings, which func leaves without a hold check, get their hold buffers there. The scan port
+  wires lose about 10 ps of hold between the placement estimate and extraction, so the shift and
+  capture repairs see scan_in and scan_out with minimum delays 15 ps tighter than the SDC's.
+- Every chain starts in clk_smp, the clock that the scan ports are timed against, and every
+  scan_in has its own buffer.
 - In func and bist, scan_in is timed for hold only. Its only load is the first SI of a chain,
   which the flop ignores while scan_en is low, and the 5 ns tester budget is timed for setup in
   shift and capture.
