@@ -104,7 +104,7 @@ database, the floorplan check and the scan chain check, and prints `N passed, N 
 | `make place` | synthesis, floorplan, power grid, scan flop swap, placement and scan stitch |
 | `make cts` | clock trees, then setup and hold repair in func and hold repair in shift and capture |
 | `make route_timing` | global route and its timing at SS and FF, to judge before detailed routing |
-| `make route eco finish` | detailed route, the hold ECO on the routed database, fill and GDS |
+| `make route finish` | detailed route, fill and GDS |
 | `make checks` | the own checks on the routed layout (list below) |
 | `make early` | `signoff run --early` on the placed database |
 | `make ir_estimate` | static IR estimate on the floorplan |
