@@ -69,7 +69,7 @@ Each of the eight sample streams (four lanes, I and Q) passes through the same f
 
    y[m] = \left\lfloor \frac{1}{16} \sum_{i=0}^{6} h_i \, x[m-i] \right\rfloor
 
-The sum fits 14 bits and y fits 10 bits (|y| is at most 384). The filter is causal, so its
+The sum fits 14 bits and y fits 10 bits (the magnitude of y is at most 384). The filter is causal, so its
 output lags the input by 3 samples. Lane k of word w needs samples back to 4w + k - 6, which
 reach into word w - 2 for lanes 0 and 1.
 
@@ -119,7 +119,7 @@ block in which the new rate is applied.
 
 For each block:
 
-1. Scale: xr = X_re >>> 2, xi = X_im >>> 2 (20-bit signed, since |X| is below 64 x 18,432).
+1. Scale: xr = X_re >>> 2, xi = X_im >>> 2 (20-bit signed, since the magnitude of X is below 64 x 18,432).
    A coarser scale would let the floors of steps 2 and 3 build up a bias of about 2^k LSB in the
    smoothed vector, which reaches 0.07 sample at k = 6 for a signal of 300 LSB peaks.
 2. Turn the state (sr, si), 20-bit signed, by psi with 14 CORDIC iterations. The working values
@@ -132,7 +132,7 @@ For each block:
 3. Smooth with the gain shift k (``GAIN``, 0 to 7): sr = sr' + ((xr - sr') >>> k) and
    si = si' + ((xi - si') >>> k). If the block's configuration has ``ENABLE`` low, the state is
    cleared to zero instead and the block's packet is marked invalid.
-4. Table arctangent a = atan2(si, sr) in 2^-16 turn. With ax = |sr| and ay = |si|, let big and
+4. Table arctangent a = atan2(si, sr) in 2^-16 turn. With ax = abs(sr) and ay = abs(si), let big and
    small be the larger and smaller of the two (swapped when ay > ax). q7 = 0 if big is 0, else
    floor(128 small / big), which is 0 to 128. t = T[q7] with
    T[j] = round(2^16 atan(j/128) / (2 pi)), so T[128] = 8192. Then t = 16384 - t if swapped,
@@ -212,7 +212,7 @@ load and whose loaded position lies outside 0 <= P < R. The candidate pos alread
 3-sample prefilter delay, so pos + R is the ordinary choice for most timings, and the candidate
 that was taken does not tell a slip by itself. Symbols that the accumulator drops or doubles
 inside a block at a rate other than 4 are not slips. The lock counter
-counts loads whose jump e = loaded - p satisfies |e| < 0.5 sample (2^19), saturating at 4, and
+counts loads whose jump e = loaded - p satisfies abs(e) < 0.5 sample (2^19), saturating at 4, and
 returns to 0 on any other load or an invalid packet. Lock is asserted while the counter is 4.
 
 Placement
