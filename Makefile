@@ -4,7 +4,7 @@ SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: eco routed_timing views check-views unit-picture pin-map check-x-rtl check-x check-scan-final check-scan-shift check-vectors chain-table check-clocks check-final power-sources check-power-sources signoff checks synth floorplan pdn ir_estimate scan place cts route route_timing finish timing check-floorplan check-scan early ci picture clean FORCE
+.PHONY: clock-tree eco routed_timing views check-views unit-picture pin-map check-x-rtl check-x check-scan-final check-scan-shift check-vectors chain-table check-clocks check-final power-sources check-power-sources signoff checks synth floorplan pdn ir_estimate scan place cts route route_timing finish timing check-floorplan check-scan early ci picture clean FORCE
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR = /tmp
@@ -163,11 +163,11 @@ $(REPORTS)/timing_%.txt: $(STAMPS)/timing_% | $(LIBRARIES)
 
 # CLOCK TREE
 CTS_SETTINGS = THREADS DONT_USE MACRO_MASTER MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CTS_BUFFER \
-    CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
+    CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_LEAF_FANOUT CTS_CLOCK CTS_SIZES CTS_MAX_SLEW
 CTS_REPAIR_SETTINGS = THREADS DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER HOLD_MARGIN
-export CTS_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN
+export CTS_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_LEAF_FANOUT CTS_CLOCK CTS_SIZES CTS_MAX_SLEW HOLD_MARGIN
 
-cts: $(BUILD)/cts.odb
+cts: $(BUILD)/cts.odb $(REPORTS)/cts_clocks.txt
 
 $(STAMPS)/cts: $(BUILD)/placed.odb flow/cts.tcl flow/platform.tcl $(SDC_FILES) FORCE
 	$(call stamp,$(CTS_SETTINGS))
@@ -195,13 +195,28 @@ $(BUILD)/cts.odb: $(STAMPS)/cts_capture | $(LIBRARIES)
 	MODE=capture IN_DB=cts_shift.odb OUT_DB=cts.odb $(OPENROAD) -log $(LOGS)/cts_capture.log flow/cts_repair.tcl
 	grep -h -E "^(func|shift|capture) +(ss|ff)" $(LOGS)/cts_func.log $(LOGS)/cts_shift.log $(LOGS)/cts_capture.log
 
+# The clock check on the tree stage's database with placement parasitics, so that a miss in
+# insertion or skew stops the flow before the route. Reports go to a folder of their own, since the
+# routed database's reports take the same names.
+CTS_CLOCK_REPORTS = $(foreach mode,func bist,$(foreach corner,ss ff,$(REPORTS)/cts_clocks/clocks_$(mode)_$(corner).txt))
+
+$(REPORTS)/cts_clocks.txt: $(CTS_CLOCK_REPORTS) checks/clocks.py
+	python3 checks/clocks.py --reports $(REPORTS)/cts_clocks > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	mv $@.new $@
+	grep -E "skew|insertion" $@
+
+$(REPORTS)/cts_clocks/clocks_%.txt: $(BUILD)/cts.odb flow/clock_report.tcl $(SDC_FILES) | $(LIBRARIES)
+	@mkdir -p $(@D)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) DB=$< PARASITICS=placement REPORTS=$(@D) \
+	    $(OPENROAD) -log $(LOGS)/cts_clocks_$*.log flow/clock_report.tcl
+
 # ROUTING
 ROUTE_SETTINGS = THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER
 export ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER
 
 route: $(BUILD)/routed.odb
 
-$(STAMPS)/global_route: $(BUILD)/cts.odb flow/global_route.tcl flow/platform.tcl $(SDC_FILES) FORCE
+$(STAMPS)/global_route: $(BUILD)/cts.odb $(REPORTS)/cts_clocks.txt flow/global_route.tcl flow/platform.tcl $(SDC_FILES) FORCE
 	$(call stamp,$(ROUTE_SETTINGS))
 
 $(BUILD)/global_route.odb: $(STAMPS)/global_route | $(LIBRARIES)
@@ -413,6 +428,16 @@ check-clocks: $(CLOCK_REPORTS)
 $(REPORTS)/clocks_%.txt: $(BUILD)/final.odb flow/clock_report.tcl $(SDC_FILES) | $(LIBRARIES)
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) DB=$< \
 	    $(OPENROAD) -log $(LOGS)/clocks_$*.log flow/clock_report.tcl
+
+# Tree view of the clocks on a database (DB, default the final one), at one corner (CORNER, default
+# ss), with the parasitics named (PARASITICS: extracted, or placement for a database before the
+# route).
+clock-tree:
+	@mkdir -p $(REPORTS)
+	CORNER=$(or $(CORNER),ss) DB=$(or $(DB),$(BUILD)/final.odb) PARASITICS=$(or $(PARASITICS),extracted) \
+	    OUT=$(REPORTS)/clock_tree_table.txt $(OPENROAD) -log $(LOGS)/clock_tree.log flow/clock_tree.tcl
+	python3 flow/clock_tree.py $(REPORTS)/clock_tree_table.txt > $(REPORTS)/clock_tree.txt
+	@echo "written $(REPORTS)/clock_tree.txt"
 
 early: $(BUILD)/placed.odb
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/placed.odb
