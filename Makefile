@@ -430,8 +430,8 @@ $(REPORTS)/clocks_%.txt: $(BUILD)/final.odb flow/clock_report.tcl $(SDC_FILES) |
 	    $(OPENROAD) -log $(LOGS)/clocks_$*.log flow/clock_report.tcl
 
 # Tree view of the clocks on a database (DB, default the final one), at one corner (CORNER, default
-# ss), with the parasitics named (PARASITICS: extracted, or placement for a database before the
-# route).
+# ss), with the parasitics named (PARASITICS: extracted; placement for a database before the route;
+# global_route for the global route's database).
 clock-tree:
 	@mkdir -p $(REPORTS)
 	CORNER=$(or $(CORNER),ss) DB=$(or $(DB),$(BUILD)/final.odb) PARASITICS=$(or $(PARASITICS),extracted) \

@@ -13,7 +13,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # PARASITICS
 # As in flow/clock_report.tcl: extracted through a scratch SPEF, or the placement estimate with
-# clock wires on M5.
+# clock wires on M5; or, on the global route's database, the estimate from its routes.
 set parasitics $::env(PARASITICS)
 if {$parasitics eq "extracted"} {
     define_process_corner -ext_model_index 0 X
@@ -25,8 +25,10 @@ if {$parasitics eq "extracted"} {
 } elseif {$parasitics eq "placement"} {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
+} elseif {$parasitics eq "global_route"} {
+    estimate_parasitics -global_routing
 } else {
-    error "PARASITICS must be extracted or placement, not $parasitics"
+    error "PARASITICS must be extracted, placement or global_route, not $parasitics"
 }
 
 set ::clock_tree_built 1
