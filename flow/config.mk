@@ -98,11 +98,10 @@ CTS_CLUSTER_SIZE = 20
 CTS_CLUSTER_DIAMETER = 30
 # most leaves that one buffer of the last trunk stage drives; more are split among clones
 CTS_LEAF_FANOUT = 10
-# clock whose last stages are sized for balance, the sizes tried, and the most slew in ps that a
-# size may give at its loads at SS
+# clock whose last stages are sized for balance, the sizes tried (on one line, as checks/floorplan.py
+# reads this file line by line), and the most slew in ps that a size may give at its loads at SS
 CTS_CLOCK = clk_smp
-CTS_SIZES = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L \
-    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+CTS_SIZES = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 CTS_MAX_SLEW = 40
 HOLD_MARGIN = 5
 
