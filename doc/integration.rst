@@ -4,9 +4,9 @@ Sorrento-STR integration notes
 The chip places four Sorrento-STR slices, one per carrier, each fed by its own channelizer output
 and feeding its own equalizer. A slice is one flat block of 168.48 x 84.24 um with twelve SRAMs,
 and everything the chip needs from it is in the hand-off views below. The ports and registers are
-in the Sorrento-STR interface. Figures name the run that made them: signoff-2 is the signed-off
-layout with its views and their read-back, and views-1 is the first read-back, on the layout of
-signoff-1. Figures that rest on the
+in the Sorrento-STR interface. Figures name the run that made them: signoff-3 is the signed-off
+layout of release 1.1 with its views and their read-back, and views-1 is the first read-back, on
+the layout of signoff-1. Figures that rest on the
 SRAM's typical-only model are marked as estimates.
 
 Hand-off views
@@ -67,7 +67,7 @@ The block is placed R0 only, because the bump sites below are tied to its origin
 not on the bump pitch. Signal pins are on M4 (west and east edges) and M5 (south edge). Signals
 route on M2 to M7, and M8 and M9 carry only the supply straps, 2 um wide at a 5 um pitch with VDD
 and VSS alternating. M6 and M7 carry dense straps (2.7 um pitch), so little room is left there for
-chip routing over the slice. The table is generated from signoff-2's routed DEF.
+chip routing over the slice. The table is generated from signoff-3's routed DEF.
 
 .. include:: pin_map.rst
 
@@ -100,16 +100,16 @@ odd step would put VSS bumps on the slice's VDD sites.
 Power and IR drop
 -----------------
 
-At the workload, a slice draws 68.1 mW at SS, of which 51.5 mW is the twelve SRAMs (signoff-2,
-estimate). That is about 108 mA per slice at 0.63 V, or 36 mA per VDD bump if the three share it
-evenly, and 272 mW for the four slices. The SRAM share rests on the typical-only model, with the
+At the workload, a slice draws 67.7 mW at SS, of which 51.5 mW is the twelve SRAMs (signoff-3,
+estimate). That is about 107 mA per slice at 0.63 V, or 36 mA per VDD bump if the three share it
+evenly, and 271 mW for the four slices. The SRAM share rests on the typical-only model, with the
 1.2 mW per SRAM of the requirements added to the macro's own Liberty power, so each counts as
 4.29 mW.
 
-The static drop inside the slice, from the bump squares to the cells, is 2.02% of the supply
-(12.7 mV) at that power (signoff-2, estimate). The specification's 2.4% is the slice's share of
+The static drop inside the slice, from the bump squares to the cells, is 1.83% of the supply
+(11.5 mV) at that power (signoff-3, estimate). The specification's 2.4% is the slice's share of
 the drop. The chip's own drop, from the package to the bump squares, adds to it, so the chip must
-keep the supply at every bump site within its total budget less 2.4%. The 0.38 points that the
+keep the supply at every bump site within its total budget less 2.4%. The 0.57 points that the
 slice does not use today are not for the chip to spend, because the figure moves with the final
 SRAM model.
 
@@ -119,7 +119,7 @@ Clocks
 clk_smp enters at the centre of the south edge. The chip balances each slice against its
 channelizer and equalizer, so the sample and symbol buses cross without retiming. The insertion
 delay of clk_smp to every flop and SRAM, with the BUFx4_ASAP7_75t_R driver and the derates of the
-sign-off, is as follows (signoff-2):
+sign-off, is as follows (signoff-3):
 
 .. list-table::
    :header-rows: 1
@@ -128,22 +128,22 @@ sign-off, is as follows (signoff-2):
      - insertion, first to last register
      - mean arrival at the registers
    * - SS
-     - 164.3 to 283.2 ps (flops 214.9 to 283.2 ps)
-     - 243.6 ps
+     - 245.0 to 279.4 ps
+     - 239.7 ps
    * - TT
      - not measured
-     - 178.6 ps
+     - 175.4 ps
    * - FF
-     - 94.8 to 169.1 ps
-     - 142.6 ps
+     - 141.4 to 166.4 ps
+     - 139.6 ps
 
-The first figure at each corner is the SRAM u_buffer.g_lane[0].g_bank[0], whose clock comes
-from the tree ahead of the clock gates. It is clocked about 50 ps before the earliest flop at SS,
-which misses the specification's 80 ps of skew (listed as open).
+The range is the project's clock check over the 5,364 flops and SRAMs with extracted
+parasitics and the late derate: 34.4 ps of skew at SS and 25.0 ps at FF, against the
+specification's 80 ps. The mean is sign-off's clock arrival figure.
 
 The chip balances against the mean arrival, because the port budgets count from it. pclk and tck
-arrive at their registers at 72.3 ps and 74.9 ps at SS, and 42.2 ps and 43.4 ps at FF
-(signoff-2). The three clocks are asynchronous to one another. In the scan modes the tester
+arrive at their registers at 72.1 ps and 75.3 ps at SS, and 42.0 ps and 43.5 ps at FF
+(signoff-3). The three clocks are asynchronous to one another. In the scan modes the tester
 drives all three at 10 ns as one group.
 
 Port budgets and the timing model
@@ -206,7 +206,7 @@ and SPEF with the slice's SDC, or from the figures below.
 
 The read-back places the slice as a macro in a one-instance top, from the abstract and each
 corner's model, and times every port against its budget from the register pin the SDC counts
-from. It compares each slack with the flat layout's under the same conditions (signoff-2).
+from. It compares each slack with the flat layout's under the same conditions (signoff-3).
 
 .. list-table::
    :header-rows: 1
@@ -216,23 +216,23 @@ from. It compares each slack with the flat layout's under the same conditions (s
      - m_axis setup, hold (flat)
      - model against flat layout
    * - SS
-     - +204.9 ps, +44.5 ps
-     - +374.3 ps, +91.8 ps
-     - inputs within 0.01 ps, outputs up to 4.7 ps pessimistic
+     - +198.3 ps, +47.6 ps
+     - +372.2 ps, +98.0 ps
+     - inputs within 0.01 ps, outputs up to 4.3 ps pessimistic
    * - TT
-     - +291.7 ps, +27.5 ps
-     - +420.5 ps, +60.0 ps
-     - inputs within 0.01 ps, outputs up to 3.0 ps pessimistic
+     - +283.3 ps, +27.8 ps
+     - +419.4 ps, +65.0 ps
+     - inputs within 0.01 ps, outputs up to 2.8 ps pessimistic
    * - FF
-     - +332.6 ps, +16.5 ps
-     - +446.5 ps, +41.0 ps
-     - inputs within 0.01 ps, outputs up to 1.9 ps pessimistic
+     - +319.0 ps, +14.7 ps
+     - +446.2 ps, +45.7 ps
+     - inputs within 0.01 ps, outputs up to 1.8 ps pessimistic
 
 These slacks are nominal, with no derate, so they sit above the sign-off's. A clock-to-output arc
 reads the output buffer's table at the port load as if no wire lay between them, so the model
 comes out slightly late. Its late-only arcs put hold at the chip above the flat figure by up to
-181 ps at SS and 99 ps at FF, most on the APB outputs, and by up to 17 ps at SS and 9 ps at FF on
-m_axis (signoff-2).
+179 ps at SS and 98 ps at FF, most on the APB outputs; on the worst m_axis port of each group the
+gap is 13.6 to 16.7 ps at SS and 6.9 to 8.1 ps at FF (signoff-3).
 
 The three resets have no budget. The SDC bounds rst_smp_n, presetn and trst_n to one clk_smp
 period from the port, and the read-back does not judge their arcs.
@@ -273,7 +273,7 @@ twelve SRAMs.
 
 - Each chain holds 343 or 344 flops and starts in clk_smp. Chains invert, since the scan flops
   have only QN. Seven DLLx1 lockup latches sit inside the slice where a chain passes into pclk or
-  tck, and chains 3 to 8 end in a pclk or tck flop (signoff-2). Each chain's scan_in and scan_out
+  tck, and chains 3 to 8 end in a pclk or tck flop (signoff-3). Each chain's scan_in and scan_out
   sit together in its own slot of the south edge (pin map above).
 - scan_out is low while test_mode is low, and tdo is low while test_mode is high.
 - test_mode and scan_en may be shared by the four slices.

@@ -560,10 +560,20 @@ bist. Signals route on M2 to M7, with clock nets from M4 up.
 
 - The trunk is the tree builder's H-tree over the register spread, with BUFx12 at the root and
   at every level, routed on M4 to M7. Its wire is estimated on M5 (19 ohm/um against the
-  platform's default of 51), which gives the builder realistic delays for the long segments. No
-  trunk buffer is placed by hand.
+  platform's default of 51), which gives the builder realistic delays for the long segments. The
+  builder places the trunk; only the clones of its last stage (below) are placed by the flow, at
+  the centroids of their leaves.
 - The twelve clock gates hang on their own branch of the trunk, so the builder balances levels
   across gated and free branches. Leaf clusters hold 20 sinks within 30 um.
-- The SRAM clock pins leave the net before the tree is built and each gets a buffer driven from
-  the nearest leaf of the ungated register tree, so the macros see the same number of stages as
-  the flops around them. The builder would otherwise give them a macro tree of their own.
+- The SRAM clock pins leave the net before the tree is built and each gets a buffer, placed at
+  its clock pin and driven from the input net of the nearest leaf that drives flops in the ungated
+  clk_smp tree, so the macros see the same number of stages as the flops around them. The builder
+  would otherwise give them a macro tree of their own. A leaf of the gate branch, whose sinks are
+  ICGs, is never taken.
+- The tree stage then balances what the builder leaves: a register on a trunk net moves to the
+  nearest leaf; a last trunk buffer with more than 10 leaves is cloned, each copy driving an equal
+  group of them; a gate whose flops arrive after the latest ungated flop is taken one buffer up
+  where that brings none of its flops before the earliest; and each last-stage buffer and leaf is
+  sized, BUFx6f to BUFx24, toward the mean arrival of the ungated flops.
+- The tree stage ends with the clock check at placement parasitics, and a miss of the 350 ps or
+  80 ps stops the flow before the route.

@@ -44,6 +44,37 @@ Runs
      -
      - 168.48 x 84.24 um abstract, 262 pins as built
      - views-readback
+   * - signoff-3 (make signoff, clone, build started empty, locked set beside)
+     - 2308380, then 7ee4d47 (one-line setting, no stage rerun)
+     - GDS and full sign-off, SIGNOFF PASS 28 passed; every own check passes
+     - +72.8 ps
+     - 0
+     - +1.6 ps
+     - 0 on every layer
+     - 0 router violations, 166,798 um; drc and lvs pass
+     - 6,475 um2 of cells, 741 um2 of macros, 55.7%
+     - signoff-3
+   * - release-1.1 (signoff run --release on signoff-3)
+     - 2308380 (build), pending list empty
+     - release bars, SIGNOFF PASS, 29 passed
+     - +72.8 ps
+     - 0
+     - +1.6 ps
+     - 0 on every layer
+     - as signoff-3
+     - as signoff-3
+     - release-1.1
+   * - cts-a to cts-e (make cts on signoff-2's placement)
+     - 10fb859 and the tree-stage changes, up to 5d05f33
+     - clock tree and its check at placement parasitics (clk_smp skew at SS 117.5 ps on signoff-2's
+       tree, 26.4 ps on cts-e); cts-d and cts-e to global route
+     - +61.0 ps after the tree (cts-e); +19.1 ps at global route
+     -
+     - -4.6 ps at global route (before the ECO)
+     - 0 (cts-d, cts-e)
+     - not routed
+     -
+     - clock-tree-2
    * - signoff-2 (make signoff, clone, build started empty)
      - b43c1f1
      - GDS and full sign-off, SIGNOFF PASS; own clock check misses
@@ -285,5 +316,4 @@ Runs
      -
      - mutants-2
 
-The layout picture (final.png) and the unit picture (units.png) are made by ``make picture`` and ``make unit-picture`` from the routed DEF of signoff-2. placed.png is the placed DEF of place-1.
-units.png, the placed cells coloured by unit, is made by ``make unit-picture`` from the routed DEF of signoff-1.
+The layout picture (final.png) and the unit picture (units.png) are made by ``make picture`` and ``make unit-picture`` from the routed DEF of signoff-3. placed.png is the placed DEF of place-1.

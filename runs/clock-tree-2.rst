@@ -22,7 +22,7 @@ that result, so a miss stops the flow before routing. On signoff-2's own tree it
    FAIL bist ss clk_smp skew 117.5 ps over 5364 flops and SRAMs, limit 80 ps
    FAIL: 2 misses
 
-On the tree that went forward (attempt e below) it passes: 268.0 to 294.4 ps, skew 26.4 ps at SS;
+On the tree that went forward (cts-e below) it passes: 268.0 to 294.4 ps, skew 26.4 ps at SS;
 153.1 to 168.7 ps, skew 15.6 ps at FF, in func and bist.
 
 The listing
@@ -105,40 +105,40 @@ tree stage's repair.
      - 68.8
      - +55.3
      - check fails
-   * - a
+   * - cts-a
      - steps 1 to 3, clones also under ICGs
      - 263.2 to 336.1, skew 72.9
      - 32.5
      -
      - the clones under the tail gate and interpolator B stage 3 hang long wires on an ICGx1:
        those flops at 327 to 336 ps. Clones under ICGs dropped.
-   * - b
+   * - cts-b
      - steps 1 to 3
      - 263.2 to 297.9, skew 34.7
      - 23.8
      - +60.1
      - leaf inputs 229 to 245 ps; gated branches still the latest
-   * - c
+   * - cts-c
      - b, a gate moved where its mean comes nearer the ungated mean; tap at the pin
      - 250.6 to 292.3, skew 41.6
      - 26.0
      - +59.9
      - worse: the ungated set held the pclk and tck leaves, and stage 2 overshot to 250.6 ps.
        Rule changed to the range test of step 4, on clk_smp leaves only.
-   * - d
+   * - cts-d
      - steps 1 to 4, step 5 on last-stage buffers only
      - 264.2 to 296.8, skew 32.7
      - 17.7
      - +61.7
      - global route: 0 overflow, func SS setup +19.9 ps, func FF hold -4.8 ps (7 endpoints)
-   * - e
+   * - cts-e
      - steps 1 to 5
      - 268.0 to 294.4, skew 26.4
      - 15.6
      - +61.0
-     - taken forward; ``make cts`` 17 min 36 s instead of 8 min 47 s (d), for the sizing passes
+     - taken forward; ``make cts`` 17 min 36 s instead of 8 min 47 s (cts-d), for the sizing passes
 
-Attempt e at global route (``make route_timing``, and the listing with
+cts-e at global route (``make route_timing``, and the listing with
 ``PARASITICS=global_route``, a mode added to flow/clock_tree.tcl after this run): no overflow on any
 layer; func SS setup +19.1 ps, func FF hold -4.6 ps on 12 endpoints, all into flops behind the tail
 gate; clk_smp arrivals 274.3 to 310.5 ps at SS (36.2 ps) and 156.4 to 181.4 ps at FF (25.0 ps). The

@@ -54,6 +54,14 @@ copies in the build folder, never committed. Results on the signed-off layout ar
      - a limit of 200 ps, a skew limit of 50 ps, a report with one SUMMARY removed, a missing
        report, a malformed SINK line and a report cut short
      - ``FAIL func ss clk_smp insertion 239.1..298.1 ps, limit 200 ps`` and the like, exit 1
+   * - checks/clocks.py in ``make cts`` (placement parasitics)
+     - signoff-2's own tree, with one SRAM on the clock-gate branch (record in clock-tree-2)
+     - ``FAIL func ss clk_smp skew 117.5 ps over 5364 flops and SRAMs, limit 80 ps``, ``FAIL: 2
+       misses``, and the route does not start
+   * - checks/floorplan.py (check-final)
+     - flow/config.mk with a setting continued over two lines, as signoff-3's first pass had it
+       (record in signoff-3)
+     - ``flow/config.mk:105: cannot read '...'``, exit 1
    * - check-power-sources
      - a copy of signoff/power_sources.toml with one point moved by 0.5 um
      - ``Files - and ... differ``, exit 1

@@ -17,38 +17,38 @@ vectors).
 
 ## Targets and results
 
-Figures come from run signoff-2 unless the table says otherwise: `make signoff` on a clone of
-main (b43c1f1), from synthesis through the ECO stage to GDS, `signoff run` with every group and
-the project's own checks. runs/ holds each run's record. Sign-off's verdict on that layout is
-`SIGNOFF PASS sorrento_str: 27 passed`, with lock passing in a run of its own. One own check
-misses, the clk_smp skew, because one SRAM is clocked early, so the block is not signed off; the
-miss stands in signoff/pending. Figures for the SRAMs rest on their typical-only model and are
-estimates.
+Figures come from run signoff-3 unless the table says otherwise: `make signoff` on a clone of
+main whose build folder started empty (2308380, then 7ee4d47, which changes no stage input), from
+synthesis through the ECO stage to GDS, `signoff run` with every group and the project's own
+checks. runs/ holds each run's record. Sign-off's verdict on that layout is `SIGNOFF PASS
+sorrento_str: 28 passed`, lock included, every own check passes and the pending list is empty, so
+the block is signed off (release 1.1 below). Figures for the SRAMs rest on their typical-only
+model and are estimates.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| throughput | 4 samples per clock, sustained | 4.0 (bench_samples_per_cycle) | signoff-2 |
-| bench against the model | every run passes | 12 of 12 runs, 17 of 17 items | signoff-2 |
-| bench on gates, BIST from the TAP included | every run passes on the synthesized and final netlists | 24 of 24 items | signoff-2 |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%) | signoff-2 |
-| coverage of lines and branches | 90% each | 99.8% of lines, 99.4% of branches | signoff-2 |
-| placed instances | about 50,000 | 50,654 (48,182 cells, 2,460 taps, 12 macros), INTERP_TAPS = 6 | signoff-2 |
-| setup, every mode, SS with 5% OCV and 27 ps uncertainty | not negative | +63.4 ps (func), +74.1 ps (bist), +1,794.9 ps (shift and capture) | signoff-2 |
-| hold, every mode, FF (and SS, TT) | not negative | +2.9 ps at FF, +9.1 ps at TT, +18.2 ps at SS | signoff-2 |
-| clk_smp insertion and skew to every flop and SRAM, func and bist | 350 ps, 80 ps | 164.3 to 283.2 ps, skew 118.9 ps at SS, MISS (one SRAM at 164.3 ps; flops alone 214.9 to 283.2 ps); 94.8 to 169.1 ps, skew 74.4 ps at FF (5,364 sinks, extracted) | signoff-2 |
-| outline and utilization | 2:1 at 54%, die at most 14,193 um2 | 168.48 x 84.24 um (14,193 um2) fixed, 55.7% routed | signoff-2 |
-| pins and macros | samples west, symbols east, APB and test south | 260 pins in 7 groups as planned, each chain's ports in its own south slot, macros as planned | signoff-2 |
-| signal and supply layers | signals M1 to M7, M8 and M9 power | signals M2 to M6 used, M8 and M9 straps only | signoff-2 |
-| SLVT share | at most 35% of cells | 0% (LVT and RVT only) | signoff-2 |
-| static IR drop | 2.4% at the workload's power | 2.02% (12.7 mV), with 4.29 mW per SRAM | signoff-2 |
-| scan | 16 chains balanced within one flop, lockups at clock changes | 16 chains of 343 or 344, 7 DLLx1 lockups, shift passes through every chain | signoff-2 |
-| scan stitch wire | under 3% of routed signal wire | 2.79% (4,651 of 166,828 um) | signoff-2 |
-| four-state reset | no control output unknown after reset | pass on the RTL and the routed netlist | signoff-2 |
-| routing, DRC, LVS | clean | 0 router violations, 166,828 um; drc and lvs pass | signoff-2 |
-| equivalence and RTL match | proved | equiv 6 of 6, rtl 7 of 7 | signoff-2 |
-| power at the workload | reported | 68.1 mW at SS, 51.5 mW of it SRAM (estimate), 1.9 mW leakage | signoff-2 |
-| tester vectors | the flush and BIST sequences of the test description replay on the routed netlist | flush, BIST pass and BIST with one failing macro pass | signoff-2 |
-| hand-off views | built from the routed database and read back | GDS, abstract, netlist, SPEF, four standalone SDCs, models at SS, TT and FF; read back: pass | signoff-2 |
+| throughput | 4 samples per clock, sustained | 4.0 (bench_samples_per_cycle) | signoff-3 |
+| bench against the model | every run passes | 12 of 12 runs, 17 of 17 items | signoff-3 |
+| bench on gates, BIST from the TAP included | every run passes on the synthesized and final netlists | 24 of 24 items | signoff-3 |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%) | signoff-3 |
+| coverage of lines and branches | 90% each | 99.8% of lines, 99.4% of branches | signoff-3 |
+| placed instances | about 50,000 | 50,601 (48,129 cells, 2,460 taps, 12 macros), INTERP_TAPS = 6 | signoff-3 |
+| setup, every mode, SS with 5% OCV and 27 ps uncertainty | not negative | +72.8 ps (func), +75.5 ps (bist), +1,792.9 ps (shift and capture) | signoff-3 |
+| hold, every mode, FF (and SS, TT) | not negative | +1.6 ps at FF, +8.4 ps at TT, +16.7 ps at SS | signoff-3 |
+| clk_smp insertion and skew to every flop and SRAM, func and bist | 350 ps, 80 ps | 245.0 to 279.4 ps, skew 34.4 ps at SS; 141.4 to 166.4 ps, skew 25.0 ps at FF (5,364 sinks, extracted) | signoff-3 |
+| outline and utilization | 2:1 at 54%, die at most 14,193 um2 | 168.48 x 84.24 um (14,193 um2) fixed, 55.7% routed | signoff-3 |
+| pins and macros | samples west, symbols east, APB and test south | 260 pins in 7 groups as planned, each chain's ports in its own south slot, macros as planned | signoff-3 |
+| signal and supply layers | signals M1 to M7, M8 and M9 power | signals M2 to M7 used (M7: 11 um), M8 and M9 straps only | signoff-3 |
+| SLVT share | at most 35% of cells | 0% (LVT and RVT only) | signoff-3 |
+| static IR drop | 2.4% at the workload's power | 1.83% (11.5 mV), with 4.29 mW per SRAM | signoff-3 |
+| scan | 16 chains balanced within one flop, lockups at clock changes | 16 chains of 343 or 344, 7 DLLx1 lockups, shift passes through every chain | signoff-3 |
+| scan stitch wire | under 3% of routed signal wire | 2.79% (4,651 of 166,798 um) | signoff-3 |
+| four-state reset | no control output unknown after reset | pass on the RTL and the routed netlist | signoff-3 |
+| routing, DRC, LVS | clean | 0 router violations, 166,798 um; drc and lvs pass | signoff-3 |
+| equivalence and RTL match | proved | equiv 6 of 6, rtl 7 of 7 | signoff-3 |
+| power at the workload | reported | 67.7 mW at SS, 51.5 mW of it SRAM (estimate), 1.9 mW leakage | signoff-3 |
+| tester vectors | the flush and BIST sequences of the test description replay on the routed netlist | flush, BIST pass and BIST with one failing macro pass | signoff-3 |
+| hand-off views | built from the routed database and read back | GDS, abstract, netlist, SPEF, four standalone SDCs, models at SS, TT and FF; read back: pass | signoff-3 |
 
 ## Status
 
@@ -66,35 +66,48 @@ Closed:
 - The flow from RTL to GDS by make: synthesis (the RVT XOR and XNOR cells whose FF arcs a
   two-corner session drops are swapped for LVT, runs/ff-arcs), floorplan on the fixed outline,
   grid fed at the bumps, scan flop swap, placement, scan stitch with a second placement that sees
-  the chains (runs/stitch-2), clock trees with the SRAMs on the register tree, repair in func,
-  shift and capture, global and detailed route, the ECO stage, fill and GDS.
+  the chains (runs/stitch-2), clock trees with the SRAMs on the register tree and the clk_smp
+  tree balanced in the tree stage, whose clock check stops the flow before the route on a miss
+  (runs/clock-tree-2), repair in func, shift and capture, global and detailed route, the ECO
+  stage, fill and GDS.
 - The ECO stage on the routed database (`make eco`): extraction, FF hold repair by threshold
   swaps that keep setup at SS, a route of only the nets an edit leaves without a wire, and a
-  comparison of every other net's wire with the routed database. On the closing route it took
-  FF hold from -2.2 to +3.0 ps with 12 swaps and rerouted no net (runs/eco-2).
-- A full `signoff run` in every mode at SS, TT and FF on that layout: SIGNOFF PASS (signoff-2),
-  and `signoff run --release` on it: SIGNOFF PASS, 29 passed (runs/release-1.0).
+  comparison of every other net's wire with the routed database. On signoff-3's route it took
+  FF hold from -5.5 to +1.6 ps with 18 swaps and rerouted no net (runs/signoff-3).
+- clk_smp skew: the tree stage hangs each SRAM on a leaf that drives flops, takes registers off
+  the trunk, clones the last trunk stage above 10 leaves, moves late gates one buffer up and sizes
+  the last stages and leaves toward the ungated mean. Skew over the flops and SRAMs fell from
+  118.9 to 34.4 ps at SS and from 74.4 to 25.0 ps at FF (runs/clock-tree-2, runs/signoff-3).
+- A full `signoff run` in every mode at SS, TT and FF on that layout: SIGNOFF PASS, 28 passed
+  (signoff-3), and `signoff run --release` on it: SIGNOFF PASS, 29 passed (runs/release-1.1).
 - Test description with the chain table, and tester vectors for the chain flush and the BIST,
-  replayed on the routed netlist (runs/tester-vectors, signoff-2).
+  replayed on the routed netlist (runs/tester-vectors, signoff-3).
 - Hand-off views and their read-back, and the integration notes for a chip of four slices
   (runs/views-readback).
 - The project's own checks on the routed layout, each seen to fail on a bad input.
-- CI runs the function sign-off beside the flow through placement: 9 passed in 18 min 21 s from a
-  clean clone of 706e885 (ci9), with another 8-thread job on the machine for part of it.
+- CI runs the function sign-off beside the flow through placement: 9 passed in 15 min 40 s from a
+  clean clone of 7ee4d47 (ci10), with sign-off of signoff-3 running on the machine at the same
+  time.
 
 Open:
 
-- clk_smp skew to every flop and SRAM is 118.9 ps at SS against 80 ps (signoff/pending). The tree
-  stage hung the clock buffer of SRAM u_buffer.g_lane[0].g_bank[0] on a leaf of the clock-gate
-  tree, whose registers are the ICGs, so that SRAM is clocked at 164.3 ps, 50 ps before the
-  earliest flop. Choosing the leaf among buffers that drive flops fixes it, and needs the flow
-  from the tree onwards again (runs/signoff-2).
+- Hold at FF is +1.6 ps in signoff-3, against +2.9 ps in signoff-2. The path is the input port
+  s_axis_tdata[26] into u_sample_in.word_data[26]_reg, whose cells are RVT already, so the ECO's
+  threshold swaps cannot slow it; its flop on the west edge is clocked 19 ps after the register
+  that the input budget counts from (runs/signoff-3).
+- The flops behind the estimator's tail gate are the latest clk_smp sinks after the route, 8 ps
+  after any other branch (34.4 ps of skew at SS, 26.4 ps without them). The tree stage balances
+  on the placement estimate, where that branch sat at the mean; at global route it was already
+  late (runs/clock-tree-2).
+- The tree stage's sizing passes take about 9 minutes of the 18 that `make cts` takes.
 - The ECO stage's route of new cells into the routed block is not proven. With buffers on
   signoff-1's database the detailed router did not converge in the time set (runs/eco-1), so hold
-  is repaired by threshold swaps, which cannot help a path whose cells are all RVT already (two
-  shift endpoints stay at +2.4 ps in the stage's own timing).
-- The trunk of the clock tree is the tree builder's H-tree with the project's settings; no trunk
-  buffer is placed by hand.
+  is repaired by threshold swaps, which cannot help a path whose cells are all RVT already (the
+  input path above stays at +1.5 ps in shift and +1.6 ps in the other modes in the stage's own
+  timing).
+- The trunk of the clock tree is the tree builder's H-tree with the project's settings. The
+  listing showed it balanced to its fourth level within 2.4 ps (runs/clock-tree-2), so no trunk
+  was designed by hand; only the clones of its last stage are placed by the flow.
 - The locked `power.macro_mw` adds 1.2 mW to each SRAM's own Liberty power, so sign-off counts
   4.29 mW per SRAM where the requirement counts 1.2 mW. The drop passes even so.
 - Five mutants survive that no accepted input can show at the ports (runs/mutants-2): a bound
@@ -103,25 +116,36 @@ Open:
   and the estimator's est_strobe. Only the RTL's packet_present assertion sees the last one, and
   the mutant group simulates without assertions.
 - Two-corner sessions of the flow and sign-off's FF-only timing differ by a few ps at most
-  endpoints, beyond the dropped arcs (runs/ff-arcs); the ECO's 3 ps margin covered it here.
+  endpoints, beyond the dropped arcs (runs/ff-arcs); in signoff-3 the worst FF hold read +1.6 ps
+  in both.
 - The timing models carry late clock-to-output arcs only, so the chip must take hold on the
   block's outputs from the netlist and SPEF (runs/views-readback, integration notes).
 - IDCODE's manufacturer field is 0x000, to be replaced by the chip's JEDEC code.
 
+## Release 1.1
+
+Release 1.1 is the layout of run signoff-3 and is signed off: `signoff run` gives `SIGNOFF PASS
+sorrento_str: 28 passed` with lock in the same run, every own check passes, the pending list is
+empty, and `signoff run --release` on the same build gives `SIGNOFF PASS sorrento_str: 29
+passed` (runs/release-1.1). Its build started empty at 2308380; 7ee4d47 only puts one setting of
+flow/config.mk on one line, with the same value, and no stage ran again. Against release 1.0 it
+changes the clock tree stage alone: clk_smp skew 34.4 ps at SS and 25.0 ps at FF (118.9 and
+74.4 ps), no SRAM on the clock-gate branch, setup +72.8 ps in func (+63.4), hold at FF +1.6 ps
+(+2.9), static drop 1.83% (2.02%) and 50,601 placed instances (50,654). The RTL, synthesis,
+floorplan, placement, scan chains and outline are release 1.0's.
+
+The hand-off views are built from signoff-3's database: the routed GDS, the abstract LEF, the
+routed netlist, the SPEF, a standalone SDC for each of func, bist, shift and capture, a timing
+model at SS, TT and FF and the chain order. `make views` builds them into build/flow/views from
+the routed database, and `make check-views` reads them back. The integration notes say what each
+is for, and the test description gives the scan protocol, the chains and the tester sequences.
+
 ## Release 1.0
 
-Release 1.0 is the layout of run signoff-2, on commit b43c1f1, whose design, constraints, flow and
-sign-off configuration it keeps; the commits after it add run records, documents, generated tables
-and the pending row of the clock miss. `signoff run` gives `SIGNOFF PASS sorrento_str: 27 passed`
-on it, and `signoff run --release` gives `SIGNOFF PASS sorrento_str: 29 passed` (runs/release-1.0).
-The block is not signed off, because the project's clock check misses the clk_smp skew (118.9 ps
-at SS against 80 ps, one SRAM clocked early), as listed under Open above.
-
-The hand-off views are the routed GDS, the abstract LEF, the routed netlist, the SPEF, a
-standalone SDC for each of func, bist, shift and capture, a timing model at SS, TT and FF and the
-chain order. `make views` builds them into build/flow/views from the routed database, and `make
-check-views` reads them back. The integration notes say what each is for, and the test
-description gives the scan protocol, the chains and the tester sequences.
+Release 1.0 is the layout of run signoff-2, on commit b43c1f1. `signoff run` gave `SIGNOFF PASS
+sorrento_str: 27 passed` on it and `signoff run --release` `SIGNOFF PASS sorrento_str: 29
+passed` (runs/release-1.0), but it was not signed off: the project's clock check missed the
+clk_smp skew (118.9 ps at SS against 80 ps, one SRAM clocked early). Release 1.1 replaces it.
 
 ## RTL freeze
 
@@ -143,7 +167,8 @@ prints `N passed, N failed`.
 |---|---|
 | `make signoff` | the whole flow to GDS, `signoff run` with every group, then the own checks |
 | `make place` | synthesis, floorplan, power grid, scan flop swap, placement and scan stitch |
-| `make cts` | clock trees, then setup and hold repair in func and hold repair in shift and capture |
+| `make cts` | clock trees and their balance, setup and hold repair in func and hold repair in shift and capture, then the clock check at placement parasitics, which stops the flow on a miss |
+| `make clock-tree` | the tree view of clk_smp with arrivals at every buffer, leaf and register (DB, CORNER and PARASITICS select the database, corner and parasitics) |
 | `make route_timing` | global route and its timing at SS and FF, to judge before detailed routing |
 | `make route` | detailed route |
 | `make eco` | the ECO stage on the routed database, with the timing of its result in each mode |
@@ -171,7 +196,7 @@ The own checks cover what `signoff` does not measure. Each was seen to fail on a
 | scan chains | `make check-scan`, `make check-scan-final` | 16 chains balanced within one flop, lockups, no chain ending on a synchronizer's first stage, stitch wire share of routed wire |
 | scan shift | `make check-scan-shift` | a pattern shifted through every chain of the routed netlist in Icarus |
 | four-state reset | `make check-x-rtl`, `make check-x` | no control output unknown after reset, RTL and routed netlist, Icarus |
-| clocks | `make check-clocks` | clk_smp insertion and skew to every flop and SRAM, func and bist, SS and FF |
+| clocks | `make check-clocks`, and in `make cts` | clk_smp insertion and skew to every flop and SRAM, func and bist, SS and FF; on the routed layout with extracted parasitics, and on the tree stage's database with placement parasitics |
 | power sources | `make check-power-sources` | the committed bump feed points equal the grid stage's |
 | hand-off views | `make check-views` | abstract size, pins, sides and layers against the routed DEF; each corner's model against the flat layout's port timing and the port budgets; each flat SDC against its source set |
 
