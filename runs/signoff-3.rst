@@ -15,8 +15,10 @@ fails on a line it cannot read.
 
 7ee4d47 puts the setting on one line; its value, and so every stage's content stamp, is the same.
 ``git pull`` brought the clone to 7ee4d47, and ``make signoff SIGNOFF_FLAGS=--record`` ran again
-on the same build: no flow stage ran again, and sign-off and the own checks ran in full. The
-figures below are that second pass's; sign-off's figures were the same in both passes.
+on the same build in 20 minutes and ended with status 0: no flow stage ran again, sign-off ran in
+full, and the own checks ran again, with make reusing the views and clock reports whose inputs
+had not changed. The figures below are that second pass's; sign-off's 15 recorded figures were the
+same in both passes.
 
 .. code-block:: text
 

@@ -1,16 +1,16 @@
 name,figure,value
 sorrento_str,bench_cycles,8585
 sorrento_str,bench_samples_per_cycle,4
-sorrento_str,cell_area_um2,6493.36
+sorrento_str,cell_area_um2,6475.26
 sorrento_str,core_area_um2,13119.7
 sorrento_str,die_area_um2,14192.8
 sorrento_str,excepted_endpoints,291
 sorrento_str,exceptions,15
-sorrento_str,hold_slack_ns,0.002921
+sorrento_str,hold_slack_ns,0.00162
 sorrento_str,max_delays_ns,0.909
 sorrento_str,period_ns,0.909
-sorrento_str,power_mw,68.061
-sorrento_str,setup_slack_ns,0.06337
+sorrento_str,power_mw,67.7251
+sorrento_str,setup_slack_ns,0.072847
 sorrento_str,synth_cells,45670
 sorrento_str,timed_endpoints,50663
-sorrento_str,wire_length_um,166828
+sorrento_str,wire_length_um,166798
