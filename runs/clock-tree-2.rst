@@ -51,16 +51,19 @@ and latest registers with their paths. On signoff-2's tree at placement parasiti
 
 What the lines show:
 
-- The SRAM of lane 0, bank 0 hangs on a buffer driven from delaybuf_8, on the clock-gate branch
-  (the leaf clkbuf_leaf_0_clk_smp drives ICGs only), 57 ps before the earliest flop.
+- The SRAM of lane 0, bank 0 hangs on a buffer driven from delaybuf_8, on the clock-gate branch:
+  its tap copies clkbuf_leaf_0_clk_smp, whose loads are the tail gate's ICG and a delay buffer to
+  the BIST engine's gate. It is clocked 57 ps before the earliest flop.
 - u_estimator.config_strobe_reg hangs on a trunk buffer of level 4, not on a leaf, so it has one
   stage less than every other flop: 26 ps early.
 - The trunk is balanced down to level 4 (all level-4 inputs at 195.8 to 198.2 ps), and the clock
   entry at the south centre and the 2:1 outline do not show in it. The spread starts at the last
   trunk stage, whose buffers drive 6 to 21 leaves: the leaves' inputs spread over 21.5 ps, in the
   order of that fanout.
-- Five gated branches (tail, divide, interpolator B stages 4 to 6) arrive 10 to 12 ps after the
-  latest ungated flop. The tree builder balanced them with whole delay buffers ahead of the ICGs.
+- Five gated branches (tail, divide, interpolator B stages 4 to 6) hold the latest flops: 295 to
+  298 ps here, level with the latest ungated leaf (296.1 ps), and in signoff-2's extracted report
+  up to 283.2 ps against 271.5 ps for the latest ungated leaf. The tree builder balanced them with
+  whole delay buffers ahead of the ICGs.
 - The clk_smp lockup latches sit inside the flops' range (273.5 to 288.1 ps), and the leaves of
   the strips made by the second placement are not among the extremes.
 
@@ -140,10 +143,10 @@ tree stage's repair.
 
 cts-e at global route (``make route_timing``, and the listing with
 ``PARASITICS=global_route``, a mode added to flow/clock_tree.tcl after this run): no overflow on any
-layer; func SS setup +19.1 ps, func FF hold -4.6 ps on 12 endpoints, all into flops behind the tail
-gate; clk_smp arrivals 274.3 to 310.5 ps at SS (36.2 ps) and 156.4 to 181.4 ps at FF (25.0 ps). The
-tail gate's branch is the latest at global route, 8 ps past the next, while at placement it sat at
-the mean: its sixteen leaves spread over 35 by 17 um from one BUFx16f, and the global route's clock
+layer; func SS setup +19.1 ps, func FF hold -4.6 ps on 12 endpoints, the three worst scan links into
+flops behind the tail gate; clk_smp arrivals 274.3 to 310.5 ps at SS (36.2 ps) and 156.4 to 181.4 ps at FF (25.0 ps). The
+tail gate's branch is the latest at global route, 6 ps past the next, while at placement it sat at
+the mean: its sixteen leaves spread over about 34 by 16 um from one BUFx16f, and the global route's clock
 wires are slower than the M5 estimate. The ECO stage repairs FF hold after the route; the routed
 figures are in signoff-3.
 

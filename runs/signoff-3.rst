@@ -113,8 +113,9 @@ Results
      - the same
 
 Hold at FF fell from +2.9 to +1.6 ps. The ECO stage's own two-corner timing read -5.5 ps on 13
-endpoints after the route, all scan links into flops behind the tail gate and launched from
-ungated estimator flops, and 18 LVT to RVT swaps of the launching flops brought func to +1.6 ps.
+endpoints after the route, most of them scan links into flops behind the tail gate launched from
+ungated estimator flops, and 18 LVT to RVT swaps, 17 of them launching flops, brought func to
++1.6 ps.
 bist, shift and capture needed no swap. The path left at +1.6 ps, in the stage and in sign-off
 alike, is the input port s_axis_tdata[26] into u_sample_in.word_data[26]_reg: its input buffer and
 hold buffer are RVT already, so a swap cannot slow it, and its capture flop on the west edge is
