@@ -85,9 +85,9 @@ Closed:
 - Hand-off views and their read-back, and the integration notes for a chip of four slices
   (runs/views-readback).
 - The project's own checks on the routed layout, each seen to fail on a bad input.
-- CI runs the function sign-off beside the flow through placement: 9 passed in 15 min 40 s from a
-  clean clone of 7ee4d47 (ci10), with sign-off of signoff-3 running on the machine at the same
-  time.
+- CI runs the function sign-off beside the flow through placement: 9 passed in 13 min 29 s from a
+  clean clone of 791cf6c (ci11), and in 15 min 40 s from 7ee4d47 (ci10) with sign-off of
+  signoff-3 running on the machine at the same time.
 
 Open:
 
