@@ -55,7 +55,7 @@ port budgets from the mean clock arrival, are not sourced, and each call to at_m
 replaced by the register clock pin it returns in a session with SS, TT and FF loaded, so one file
 per mode serves every corner. Sign-off picks that pin in each corner's own session, so its pin can
 differ from the one in the file (u_buffer.g_lane[0].g_bank[1].u_sram.macro_addr[3]_reg/CLK here for
-clk_smp in func, macro_addr[5] of the same wrapper at SS in signoff-1). The files are inlined rather
+clk_smp in func, macro_addr[5] of the same wrapper at SS in signoff-1). The files are inlined rather than
 written by ``write_sdc``, because the written-out func file is 847 lines of bit-level commands with no reasons,
 and the inlined one is 83 lines. The read-back loads each SDC from an empty folder and compares the
 tool's ``write_sdc`` of it with that of the source set. They were identical in every mode (views-1).
