@@ -4,13 +4,15 @@ SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: clock-tree eco routed_timing views check-views unit-picture pin-map check-x-rtl check-x check-scan-final check-scan-shift check-vectors chain-table check-clocks check-final power-sources check-power-sources signoff checks synth floorplan pdn ir_estimate scan place cts route route_timing finish timing check-floorplan check-scan early ci picture clean FORCE
+.PHONY: revb revb-timing revb-checks check-chain-order revb-src revb-synth clock-tree eco routed_timing views check-views unit-picture pin-map check-x-rtl check-x check-scan-final check-scan-shift check-vectors chain-table check-clocks check-final power-sources check-power-sources signoff checks synth floorplan pdn ir_estimate scan place cts route route_timing finish timing check-floorplan check-scan early ci picture clean FORCE
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR = /tmp
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 BUILD = build/flow
+RELEASE = build/flow
+REVB = build/revb
 REPORTS = $(BUILD)/reports
 LOGS = $(BUILD)/logs
 STAMPS = $(BUILD)/stamps
@@ -303,18 +305,25 @@ finish: $(BUILD)/final.gds
 $(STAMPS)/finish: $(BUILD)/eco.odb flow/finish.tcl FORCE
 	$(call stamp,THREADS VT_FLAVORS)
 
+# The layout's LEF paths in the .lyt count from the DEF's folder, so it is made beside the DEF.
+# The SRAM has no GDS and stays an empty cell.
+define stream_gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(1)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) --reference-dir $(1)
+	GDS_ALLOW_EMPTY='$(MACRO_MASTER)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(1)/final.def \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(1)/final.gds -rd tech_file=$(1)/klayout.lyt \
+	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(2)/gds.log 2>&1
+	grep -q "No orphan cells" $(2)/gds.log
+endef
+
+# Revision B's checks run make with its own build folder, where its ECO stage makes these two.
+ifneq ($(BUILD),$(REVB))
 $(BUILD)/final.odb: $(STAMPS)/finish | $(LIBRARIES)
 	$(OPENROAD) -log $(LOGS)/finish.log flow/finish.tcl
 
-# The layout's LEF paths in the .lyt count from the DEF's folder, so it is made beside the DEF.
-# The SRAM has no GDS and stays an empty cell.
 $(BUILD)/final.gds: $(BUILD)/final.odb
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --output $(BUILD)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) --reference-dir $(BUILD)
-	GDS_ALLOW_EMPTY='$(MACRO_MASTER)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final.def \
-	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
-	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1
-	grep -q "No orphan cells" $(LOGS)/gds.log
+	$(call stream_gds,$(BUILD),$(LOGS))
+endif
 
 # HAND-OFF VIEWS
 # Everything is written from the signed-off routed database. The layout session extracts the SPEF
@@ -382,7 +391,12 @@ pin-map: $(BUILD)/final.odb
 	python3 flow/pin_map.py --def $(BUILD)/final.def --out doc/pin_map.rst
 
 # CHECKS
+# The own checks write under CHECK_DIR and run the four-state check from XCHECK, so that
+# revision B's runs of them keep to its own folder and its patched copy.
 LEFS = $(TECH_LEF) $(CELL_LEFS)
+CHECK_DIR = build
+XCHECK = tests/xcheck/run.py
+IDCODE = 0x15352001
 
 check-floorplan: $(BUILD)/placed.odb
 	python3 checks/floorplan.py --config flow/config.mk --def $(BUILD)/placed.def --lef $(LEFS)
@@ -396,7 +410,7 @@ check-scan-final: $(BUILD)/final.odb
 # Shift through every chain of the routed netlist.
 check-scan-shift: $(BUILD)/final.odb
 	$(MAKE) -s -C tests/scan shift NETLIST=$(CURDIR)/$(BUILD)/final.v CHAINS=$(CURDIR)/$(REPORTS)/scan_chains.txt \
-	    OUT=$(CURDIR)/build/scan_check/shift
+	    OUT=$(CURDIR)/$(CHECK_DIR)/scan_check/shift
 
 # The chain table of the test description is generated from the chain order and committed, with
 # the run named on the command line (make chain-table RUN=name).
@@ -405,16 +419,18 @@ chain-table: $(VIEWS)/$(DESIGN)_chains.txt
 	python3 tests/tester/chain_table.py --chains $< --run $(RUN) --out doc/test_chains.rst
 
 # Tester vectors for the chain flush and the memory BIST, replayed on the routed netlist.
+# The BIST vectors read the IDCODE first, with the value that the test description gives.
 check-vectors: $(VIEWS)/$(DESIGN)_chains.txt
-	python3 tests/tester/vectors.py --chains $< --out build/tester/vectors
-	python3 tests/tester/replay.py --netlist $(BUILD)/final.v --vectors build/tester/vectors --out build/tester/replay
+	python3 tests/tester/vectors.py --chains $< --idcode $(IDCODE) --out $(CHECK_DIR)/tester/vectors
+	python3 tests/tester/replay.py --netlist $(BUILD)/final.v --vectors $(CHECK_DIR)/tester/vectors \
+	    --out $(CHECK_DIR)/tester/replay
 
 # Four-state check of the control outputs after reset.
 check-x-rtl:
-	python3 tests/xcheck/run.py --design rtl --build build/xcheck
+	python3 $(XCHECK) --design rtl --build $(CHECK_DIR)/xcheck
 
 check-x: $(BUILD)/final.odb
-	python3 tests/xcheck/run.py --design gates --netlist $(BUILD)/final.v --build build/xcheck
+	python3 $(XCHECK) --design gates --netlist $(BUILD)/final.v --build $(CHECK_DIR)/xcheck
 
 check-final: $(BUILD)/final.odb
 	python3 checks/floorplan.py --config flow/config.mk --def $(BUILD)/final.def --final --lef $(LEFS)
@@ -444,6 +460,155 @@ early: $(BUILD)/placed.odb
 
 ci: place early check-floorplan check-scan
 
+# REVISION B
+# Revision B is a functional ECO on release 1.1's finished database. The release sources stay as
+# they are: the patches in eco/ are applied to a copy, which is synthesized with the same script
+# and settings, and the ECO stage edits a copy of the finished database.
+REVB_SRC = $(REVB)/src
+REVB_REPORTS = $(REVB)/reports
+REVB_LOGS = $(REVB)/logs
+REVB_STAMPS = $(REVB)/stamps
+REVB_RTL = $(addprefix $(REVB_SRC)/,$(RTL_FILES))
+REVB_COPIED = design.json $(RTL_FILES) $(sort $(wildcard tb/* tests/*/*.sv tests/*/*.py tests/*/*.v tests/*/Makefile))
+
+revb-src: $(REVB)/design.json
+
+$(REVB_STAMPS)/src: eco/rtl.patch eco/tb.patch $(REVB_COPIED) FORCE
+	$(call stamp,)
+
+# The copy holds the project's design description, RTL, bench and tests, so that the tests run
+# from it as from the project. The sign-off design description is written beside the copy, with
+# the RTL and bench paths pointing into it.
+$(REVB)/design.json $(REVB_RTL) &: $(REVB_STAMPS)/src
+	rm -rf $(REVB_SRC)
+	mkdir -p $(REVB_SRC)
+	cp -r design.json rtl tb tests $(REVB_SRC)/
+	patch -p1 -d $(REVB_SRC) --no-backup-if-mismatch < eco/rtl.patch
+	patch -p1 -d $(REVB_SRC) --no-backup-if-mismatch < eco/tb.patch
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2]; \
+	    d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
+	    json.dump(d, open(sys.argv[3], "w"), indent=2)' $(REVB_SRC)/design.json $(REVB_SRC)/ $(REVB)/design.json
+
+revb-synth: $(REVB)/synth.v
+
+$(REVB_STAMPS)/synth: $(REVB)/design.json $(REVB_RTL) flow/synth.tcl FORCE
+	$(call stamp,$(SYNTH_SETTINGS))
+
+$(REVB)/synth.v: $(REVB_STAMPS)/synth | $(LIBRARIES)
+	@mkdir -p $(REVB_REPORTS) $(REVB_LOGS)
+	BUILD=$(REVB) REPORTS=$(REVB_REPORTS) RTL_FILES="$(REVB_RTL)" yosys -q -l $(REVB_LOGS)/synth.log -c flow/synth.tcl
+	grep -E " cells$$|Chip area" $(REVB_REPORTS)/synth_stat.txt
+
+# The cones that differ between the two netlists, as the ECO stage copies them.
+$(REVB)/cones.txt: $(RELEASE)/synth.v $(REVB)/synth.v flow/revb_cones.py | $(LIBRARIES)
+	python3 flow/revb_cones.py --old $(RELEASE)/synth.v --new $(REVB)/synth.v --liberty $(LIBERTY_SS) $(MACRO_LIBERTY) \
+	    --out $@
+
+# The ECO stage. Its start is a copy of release 1.1's finished database, under the name that
+# the release's extraction and threshold swap scripts read, so that both run unchanged on it.
+REVB_SETTINGS = THREADS DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_ADJUST_M2 \
+    ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER ECO_SETUP_MARGIN REVB_HOLD_MARGIN REVB_DELAY_CELL
+export REVB_HOLD_MARGIN REVB_DELAY_CELL
+
+$(REVB)/routed.odb: $(RELEASE)/final.odb
+	@mkdir -p $(@D) $(REVB_LOGS) $(REVB_REPORTS)
+	cp $< $@
+
+$(REVB_STAMPS)/extract: $(REVB)/routed.odb flow/eco_extract.tcl FORCE
+	$(call stamp,THREADS)
+
+$(REVB)/routed.spef: $(REVB_STAMPS)/extract
+	BUILD=$(REVB) $(OPENROAD) -log $(REVB_LOGS)/extract.log flow/eco_extract.tcl
+
+# The functional patch.
+$(REVB_STAMPS)/patch: $(REVB)/routed.odb $(REVB)/cones.txt flow/revb_patch.tcl flow/revb_edit.tcl FORCE
+	$(call stamp,$(REVB_SETTINGS))
+
+$(REVB)/patched.odb: $(REVB_STAMPS)/patch
+	START_DB=$(REVB)/routed.odb OUT_DB=$@ PLAN=$(REVB)/cones.txt REMOVED_CELLS=$(REVB_REPORTS)/removed_cells.txt \
+	    REMOVED_NETS=$(REVB_REPORTS)/removed_nets.txt $(OPENROAD) -log $(REVB_LOGS)/patch.log flow/revb_patch.tcl
+	grep "revb: summary" $(REVB_LOGS)/patch.log
+
+# Hold: the release's threshold swaps with revision B's margin, one mode a session, then delay
+# cells where they did not reach it, one mode a session.
+REVB_BEFORE_swap_func = patched
+REVB_BEFORE_swap_bist = swap_func
+REVB_BEFORE_swap_shift = swap_bist
+REVB_BEFORE_swap_capture = swap_shift
+REVB_BEFORE_delay_func = swap_capture
+REVB_BEFORE_delay_bist = delay_func
+REVB_BEFORE_delay_shift = delay_bist
+REVB_BEFORE_delay_capture = delay_shift
+
+define revb_hold_stage
+$(REVB_STAMPS)/$(1)_$(2): $(REVB)/$(REVB_BEFORE_$(1)_$(2)).odb $(REVB)/routed.spef flow/$(3) flow/revb_edit.tcl \
+    flow/platform.tcl $(SDC_FILES) FORCE
+	$$(call stamp,$(REVB_SETTINGS))
+
+$(REVB)/$(1)_$(2).odb: $(REVB_STAMPS)/$(1)_$(2) | $(LIBRARIES)
+	BUILD=$(REVB) MODE=$(2) IN_DB=$(if $(filter swap,$(1)),,$(REVB)/)$(REVB_BEFORE_$(1)_$(2)).odb \
+	    OUT_DB=$(if $(filter swap,$(1)),,$(REVB)/)$(1)_$(2).odb SPEF=$(REVB)/routed.spef \
+	    ECO_HOLD_MARGIN=$(REVB_HOLD_MARGIN) $(OPENROAD) -log $(REVB_LOGS)/$(1)_$(2).log flow/$(3)
+	grep -h -E "^$(2):? +(before|repaired|threshold)|revb: $(2): delay cells" $(REVB_LOGS)/$(1)_$(2).log
+endef
+$(foreach mode,$(MODES),$(eval $(call revb_hold_stage,swap,$(mode),eco.tcl)))
+$(foreach mode,$(MODES),$(eval $(call revb_hold_stage,delay,$(mode),revb_delay.tcl)))
+
+# The incremental route, antenna repair, fill and the final database; then the wires of every
+# net that was not rerouted or removed are compared with the start's.
+$(REVB_STAMPS)/route: $(REVB)/delay_capture.odb flow/revb_route.tcl flow/revb_edit.tcl FORCE
+	$(call stamp,THREADS VT_FLAVORS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER)
+
+$(REVB)/final.odb: $(REVB_STAMPS)/route | $(LIBRARIES)
+	IN_DB=$(REVB)/delay_capture.odb OUT_DB=$@ NET_LIST=$(REVB_REPORTS)/rerouted_nets.txt REPORTS=$(REVB_REPORTS) \
+	    $(OPENROAD) -log $(REVB_LOGS)/route.log flow/revb_route.tcl
+	python3 checks/eco_wires.py --before $(REVB)/routed.def --after $(REVB)/final.def \
+	    --rerouted $(REVB_REPORTS)/rerouted_nets.txt --removed $(REVB_REPORTS)/removed_nets.txt
+	cp $(RELEASE)/reports/scan_chains.txt $(REVB_REPORTS)/scan_chains.txt
+
+$(REVB)/final.gds: $(REVB)/final.odb
+	$(call stream_gds,$(REVB),$(REVB_LOGS))
+
+# Timing of the start and of the result in each mode at SS and FF, one corner a session.
+REVB_TIMING = $(foreach db,start final,$(foreach mode,$(MODES),$(foreach corner,ss ff,$(REVB_REPORTS)/timing_$(db)_$(mode)_$(corner).txt)))
+
+revb-timing: $(REVB_TIMING)
+	grep -h -E "^(TIMING|setup|hold)" $(REVB_TIMING)
+
+$(REVB_REPORTS)/timing_start_%.txt: $(REVB)/routed.odb flow/revb_timing.tcl $(SDC_FILES) | $(LIBRARIES)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) DB=$< REPORT=$@ \
+	    $(OPENROAD) -log $(REVB_LOGS)/timing_start_$*.log flow/revb_timing.tcl
+
+$(REVB_REPORTS)/timing_final_%.txt: $(REVB)/final.odb flow/revb_timing.tcl $(SDC_FILES) | $(LIBRARIES)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) DB=$< REPORT=$@ \
+	    $(OPENROAD) -log $(REVB_LOGS)/timing_final_$*.log flow/revb_timing.tcl
+
+revb: $(REVB)/final.gds revb-timing
+
+# Revision B's own checks: the release's, on the ECO layout, through make with the revision's
+# build folder, its patched copy and its IDCODE. The power grid and its feed points are the
+# release's, checked there. The chain order traced in the ECO layout must equal the release's.
+REVB_IDCODE = 0x25352001
+REVB_MAKE = $(MAKE) --no-print-directory BUILD=$(REVB) CHECK_DIR=$(REVB)/checks \
+    XCHECK=$(REVB_SRC)/tests/xcheck/run.py IDCODE=$(REVB_IDCODE)
+REVB_OWN_CHECKS = check-final check-scan-final check-scan-shift check-vectors check-views check-x-rtl check-x check-clocks
+CHAIN_ORDER_BEFORE = $(RELEASE)/views/$(DESIGN)_chains.txt
+CHAIN_ORDER_AFTER = $(REVB)/views/$(DESIGN)_chains.txt
+
+revb-checks: $(REVB)/design.json
+	status=0; for target in $(REVB_OWN_CHECKS); do \
+	    $(REVB_MAKE) $$target || { echo "FAILED: revision B $$target"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory check-chain-order || { echo "FAILED: check-chain-order"; status=1; }; \
+	exit $$status
+
+check-chain-order:
+	$(MAKE) --no-print-directory $(RELEASE)/views/$(DESIGN)_chains.txt
+	$(REVB_MAKE) $(REVB)/views/$(DESIGN)_chains.txt
+	diff <(grep -v '^#' $(CHAIN_ORDER_BEFORE)) <(grep -v '^#' $(CHAIN_ORDER_AFTER)) > /dev/null \
+	    && echo "CHAIN ORDER PASS: $(CHAIN_ORDER_AFTER) equals $(CHAIN_ORDER_BEFORE)" \
+	    || { echo "CHAIN ORDER FAIL: $(CHAIN_ORDER_AFTER) differs from $(CHAIN_ORDER_BEFORE)"; exit 1; }
+
 # SIGN-OFF
 # signoff judges the layout, and the own checks cover what it does not measure. Every check
 # runs even when an earlier one fails.
@@ -454,9 +619,12 @@ checks:
 	    $(MAKE) --no-print-directory $$target || { echo "FAILED: $$target"; status=1; }; \
 	done; exit $$status
 
-signoff: $(BUILD)/final.gds
+# Release 1.1 and revision B: both sign-off configurations, then both layouts' own checks.
+signoff: $(BUILD)/final.gds revb
 	status=0; signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; exit $$status
+	signoff run signoff/$(DESIGN)_revb.toml -j $(THREADS) --out build/signoff/$(DESIGN)_revb $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory revb-checks || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -39,10 +39,15 @@ def main():
     parser.add_argument("--before", required=True, help="DEF of the routed database")
     parser.add_argument("--after", required=True, help="DEF of the ECO database")
     parser.add_argument("--rerouted", required=True, help="nets the ECO routed, one a line")
+    parser.add_argument("--removed", help="nets the ECO removed with their cells, one a line")
     args = parser.parse_args()
 
     with open(args.rerouted) as file:
         rerouted = {line.strip() for line in file if line.strip()}
+    removed = set()
+    if args.removed:
+        with open(args.removed) as file:
+            removed = {line.strip() for line in file if line.strip()}
     before = read_nets(args.before)
     after = read_nets(args.after)
 
@@ -52,7 +57,11 @@ def main():
         if name in rerouted:
             continue
         if name not in after:
-            failures.append(f"REMOVED {name}")
+            if name not in removed:
+                failures.append(f"REMOVED {name}")
+            continue
+        if name in removed:
+            failures.append(f"KEPT {name} (listed as removed)")
             continue
         compared += 1
         if after[name][1] != wire:
@@ -67,7 +76,7 @@ def main():
 
     for line in failures[:50]:
         print(line)
-    print(f"nets before {len(before)}, after {len(after)}, rerouted {len(rerouted)}")
+    print(f"nets before {len(before)}, after {len(after)}, rerouted {len(rerouted)}, removed {len(removed)}")
     print(f"nets compared {compared}, differing or missing {len(failures)}")
     print("ECO WIRES " + ("FAIL" if failures else "PASS"))
     return 1 if failures else 0

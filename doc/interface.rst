@@ -120,8 +120,8 @@ waits until the internal reset has ended and then completes normally.
    * - 0x000
      - ``ID``
      - RO
-     - 0x53545231
-     - block identifier
+     - 0x53545231 (release 1.1), 0x53545232 (revision B)
+     - block identifier; the last character gives the revision
    * - 0x004
      - ``CTRL``
      - RW
@@ -214,7 +214,7 @@ Shift states.
      - bypass
    * - 0010
      - IDCODE
-     - 32-bit identification, 0x15352001
+     - 32-bit identification, 0x15352001 (release 1.1) or 0x25352001 (revision B)
    * - 1000
      - BIST_RUN
      - bypass; Update-IR raises the BIST request
@@ -228,8 +228,9 @@ Shift states.
      - BYPASS
      - bypass
 
-The IDCODE value is version 1, part number 0x5352 and manufacturer field 0x000, to be replaced by
-the integrator's JEDEC code.
+The IDCODE value is part number 0x5352 and manufacturer field 0x000, to be replaced by the
+integrator's JEDEC code, with the version field giving the revision: version 1 (0x15352001) in
+release 1.1 and version 2 (0x25352001) in revision B.
 
 BIST_STATUS captures {fail[11:0], done, running} with ``running`` in bit 0 and ``done`` in bit 1.
 Fail bit i belongs to macro 3L + B (lane L, bank B). Fail bits read zero unless ``done`` is high.

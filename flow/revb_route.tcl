@@ -1,0 +1,102 @@
+# Revision B, incremental route and finish.
+# Every net keeps its wire or its guide, and the nets that the edits left without a wire are
+# routed. If the router stops on a pin without an access point (DRT-1231) on a net that the
+# edits did not touch, the wires of that cell's nets are taken off too and the route runs again.
+# Then antenna repair, fill in the gaps, and the final database, DEF and netlist.
+read_db $::env(IN_DB)
+set_thread_count $::env(THREADS)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/revb_edit.tcl
+set block [ord::get_db_block]
+routing_setup
+
+proc unrouted {} {
+    global block
+    set names {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[llength [$net getGuides]] == 0} {
+            error "revb: net [$net getName] has neither a wire nor a guide"
+        }
+        lappend names [$net getName]
+    }
+    return $names
+}
+
+set routes [unrouted]
+note "nets to route: [llength $routes]"
+
+# DETAILED ROUTE
+set attempt 0
+while {[llength $routes]} {
+    incr attempt
+    if {![catch {detailed_route -output_drc $::env(REPORTS)/revb_drc_$attempt.rpt -verbose 1} message]} break
+    if {$attempt >= 3 || ![regexp {DRT-1231} $message]} {
+        error "revb: detailed route stopped: $message"
+    }
+    set names {}
+    foreach {- inst_name} [regexp -all -inline {No access point for ([^/ ]+)/} $message] {
+        lappend names $inst_name
+    }
+    foreach {- inst_name} [regexp -all -inline {([^ ]+) does not have valid access points} $message] {
+        lappend names $inst_name
+    }
+    if {![llength $names]} {
+        error "revb: DRT-1231 names no cell: $message"
+    }
+    foreach inst_name [lsort -unique $names] {
+        set inst [must [$block findInst $inst_name] "cell $inst_name"]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            lappend routes [$net getName]
+            note "net rerouted [$net getName], on $inst_name whose pin had no access point"
+        }
+    }
+}
+if {![design_is_routed]} {
+    error "revb: unrouted nets remain after the route"
+}
+set list_file [open $::env(NET_LIST) w]
+puts $list_file [join [lsort -unique $routes] \n]
+close $list_file
+
+# ANTENNAS
+if {[repair_antennas]} {
+    detailed_route -output_drc $::env(REPORTS)/revb_drc_antenna.rpt -verbose 1
+}
+check_antennas
+
+# FILL
+# The gaps that the edits left get fill of their own name, so that the start database's fill
+# cells keep theirs.
+set fillers {}
+foreach vt $::env(VT_FLAVORS) {
+    set tag [string range $vt 0 end-2]
+    lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement -prefix REVB_FILL_ $fillers
+global_connect
+check_placement -verbose
+set fill 0
+foreach inst [$block getInsts] {
+    if {[string match REVB_FILL_* [$inst getName]]} {
+        note "fill added [$inst getName] [[$inst getMaster] getName]"
+        incr fill
+    }
+}
+note "fill cells added: $fill"
+
+# CHECKS
+if {![design_is_routed]} {
+    error "revb: unrouted nets remain"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+report_design_area
+
+write_db $::env(OUT_DB)
+write_def [file rootname $::env(OUT_DB)].def
+write_verilog [file rootname $::env(OUT_DB)].v
