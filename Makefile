@@ -569,25 +569,29 @@ $(REVB)/final.odb: $(REVB_STAMPS)/route | $(LIBRARIES)
 $(REVB)/final.gds: $(REVB)/final.odb
 	$(call stream_gds,$(REVB),$(REVB_LOGS))
 
-# Timing of the start and of the result in each mode at SS and FF, one corner a session.
+# Timing of the start and of the result in each mode at SS and FF, one corner a session. The
+# sixteen sessions run four at a time with two threads each.
+REVB_TIMING_OPENROAD = openroad -no_init -no_splash -exit -threads 2
 REVB_TIMING = $(foreach db,start final,$(foreach mode,$(MODES),$(foreach corner,ss ff,$(REVB_REPORTS)/timing_$(db)_$(mode)_$(corner).txt)))
 
 revb-timing: $(REVB_TIMING)
 	grep -h -E "^(TIMING|setup|hold)" $(REVB_TIMING)
 
 $(REVB_REPORTS)/timing_start_%.txt: $(REVB)/routed.odb flow/revb_timing.tcl $(SDC_FILES) | $(LIBRARIES)
-	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) DB=$< REPORT=$@ \
-	    $(OPENROAD) -log $(REVB_LOGS)/timing_start_$*.log flow/revb_timing.tcl
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) DB=$< REPORT=$@ THREADS=2 \
+	    $(REVB_TIMING_OPENROAD) -log $(REVB_LOGS)/timing_start_$*.log flow/revb_timing.tcl
 
 $(REVB_REPORTS)/timing_final_%.txt: $(REVB)/final.odb flow/revb_timing.tcl $(SDC_FILES) | $(LIBRARIES)
-	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) DB=$< REPORT=$@ \
-	    $(OPENROAD) -log $(REVB_LOGS)/timing_final_$*.log flow/revb_timing.tcl
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) DB=$< REPORT=$@ THREADS=2 \
+	    $(REVB_TIMING_OPENROAD) -log $(REVB_LOGS)/timing_final_$*.log flow/revb_timing.tcl
 
-revb: $(REVB)/final.gds revb-timing
+revb: $(REVB)/final.gds
+	$(MAKE) --no-print-directory -j4 revb-timing
 
 # Revision B's own checks: the release's, on the ECO layout, through make with the revision's
 # build folder, its patched copy and its IDCODE. The power grid and its feed points are the
-# release's, checked there. The chain order traced in the ECO layout must equal the release's.
+# release's, checked there. check-chain-order compares the chain order traced in the ECO layout
+# with the release's; it runs after both layouts' checks, since it reads both views folders.
 REVB_IDCODE = 0x25352001
 REVB_MAKE = $(MAKE) --no-print-directory BUILD=$(REVB) CHECK_DIR=$(REVB)/checks \
     XCHECK=$(REVB_SRC)/tests/xcheck/run.py IDCODE=$(REVB_IDCODE)
@@ -598,9 +602,7 @@ CHAIN_ORDER_AFTER = $(REVB)/views/$(DESIGN)_chains.txt
 revb-checks: $(REVB)/design.json
 	status=0; for target in $(REVB_OWN_CHECKS); do \
 	    $(REVB_MAKE) $$target || { echo "FAILED: revision B $$target"; status=1; }; \
-	done; \
-	$(MAKE) --no-print-directory check-chain-order || { echo "FAILED: check-chain-order"; status=1; }; \
-	exit $$status
+	done; exit $$status
 
 check-chain-order:
 	$(MAKE) --no-print-directory $(RELEASE)/views/$(DESIGN)_chains.txt
@@ -620,11 +622,19 @@ checks:
 	done; exit $$status
 
 # Release 1.1 and revision B: both sign-off configurations, then both layouts' own checks.
+# SIGNOFF_FLAGS go to release 1.1's run and REVB_SIGNOFF_FLAGS to revision B's, so that one can
+# record its figures while the other is held to its record.
 signoff: $(BUILD)/final.gds revb
 	status=0; signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(DESIGN)_revb.toml -j $(THREADS) --out build/signoff/$(DESIGN)_revb $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory revb-checks || status=1; exit $$status
+	signoff run signoff/$(DESIGN)_revb.toml -j $(THREADS) --out build/signoff/$(DESIGN)_revb $(REVB_SIGNOFF_FLAGS) \
+	    || status=1; \
+	$(MAKE) --no-print-directory checks > build/checks.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory revb-checks > build/revb_checks.log 2>&1 & revision=$$!; \
+	wait $$release || status=1; wait $$revision || status=1; \
+	echo "=== own checks, release 1.1"; cat build/checks.log; \
+	echo "=== own checks, revision B"; cat build/revb_checks.log; \
+	$(MAKE) --no-print-directory check-chain-order || { echo "FAILED: check-chain-order"; status=1; }; \
+	exit $$status
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(REVB)

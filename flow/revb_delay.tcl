@@ -62,6 +62,8 @@ foreach pin [short_endpoints] {
     insert_buffer -buffer_cell $delay_cell -net $net -load_pins [list $pin] -buffer_name $cell_name \
         -net_name revb_hold_net_$index -location [list [expr {$x / $units}] [expr {$y / $units}]]
     incr index
+    # The buffer is found as the new driver of the pin, since the tool may add to the name given.
+    set cell_name [[$block findInst [driver_of [$iterm getNet]]] getName]
     set hold [endpoint_slack $pin min ff]
     set setup [endpoint_slack $pin max ss]
     if {$setup < $setup_margin} {

@@ -23,6 +23,16 @@ proc routing_setup {} {
     set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUST_UPPER)
 }
 
+# The name of the cell that drives a net, or an empty string.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return ""
+}
+
 proc placement {inst} {
     list [$inst getLocation] [$inst getOrient]
 }
@@ -153,24 +163,29 @@ proc place_new {new_insts {freed {}}} {
         }
         lassign [dict get $target $name] tx ty
         set width [[$inst getMaster] getWidth]
+        # Two sites of fill are kept on each side where the room allows, so that the new cell's pins
+        # do not abut a placed neighbour whose pins the route already reaches.
         set best {}
-        dict for {y list} $runs {
-            set dy [expr {abs($y + $row_height / 2 - $ty)}]
-            if {$dy > 8 * $row_height} continue
-            set index 0
-            foreach run $list {
-                set x0 [lindex $run 0 0]
-                set x1 [lindex $run end 1]
-                if {$x1 - $x0 >= $width} {
-                    set x [expr {min(max($tx - $width / 2, $x0), $x1 - $width)}]
-                    set x [expr {$x0 + (($x - $x0) / $site_width) * $site_width}]
-                    set cost [expr {abs($x + $width / 2 - $tx) + $dy}]
-                    if {![llength $best] || $cost < [lindex $best 0]} {
-                        set best [list $cost $y $index $x]
+        foreach gap [list [expr {2 * $site_width}] 0] {
+            dict for {y list} $runs {
+                set dy [expr {abs($y + $row_height / 2 - $ty)}]
+                if {$dy > 8 * $row_height} continue
+                set index 0
+                foreach run $list {
+                    set x0 [expr {[lindex $run 0 0] + $gap}]
+                    set x1 [expr {[lindex $run end 1] - $gap}]
+                    if {$x1 - $x0 >= $width} {
+                        set x [expr {min(max($tx - $width / 2, $x0), $x1 - $width)}]
+                        set x [expr {$x0 + (($x - $x0) / $site_width) * $site_width}]
+                        set cost [expr {abs($x + $width / 2 - $tx) + $dy}]
+                        if {![llength $best] || $cost < [lindex $best 0]} {
+                            set best [list $cost $y $index $x]
+                        }
                     }
+                    incr index
                 }
-                incr index
             }
+            if {[llength $best]} break
         }
         if {![llength $best]} {
             error "revb: no room for $name within 8 rows of its target"

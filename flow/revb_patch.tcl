@@ -144,14 +144,6 @@ proc unloaded {inst} {
     }
     return 1
 }
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} {
-            return [[$iterm getInst] getName]
-        }
-    }
-    return ""
-}
 # Cells are kept by name, since a destroyed cell's handle must not be used again.
 set work [lmap inst $lost_drivers {$inst getName}]
 foreach name $lost_nets {
