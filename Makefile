@@ -4,7 +4,7 @@ SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: revb revb-timing revb-checks check-chain-order revb-src revb-synth clock-tree eco routed_timing views check-views unit-picture pin-map check-x-rtl check-x check-scan-final check-scan-shift check-vectors chain-table check-clocks check-final power-sources check-power-sources signoff checks synth floorplan pdn ir_estimate scan place cts route route_timing finish timing check-floorplan check-scan early ci picture clean FORCE
+.PHONY: revb revb-timing revb-checks check-chain-order revb-bench-on-release revb-src revb-synth clock-tree eco routed_timing views check-views unit-picture pin-map check-x-rtl check-x check-scan-final check-scan-shift check-vectors chain-table check-clocks check-final power-sources check-power-sources signoff checks synth floorplan pdn ir_estimate scan place cts route route_timing finish timing check-floorplan check-scan early ci picture clean FORCE
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR = /tmp
@@ -603,6 +603,14 @@ revb-checks: $(REVB)/design.json
 	status=0; for target in $(REVB_OWN_CHECKS); do \
 	    $(REVB_MAKE) $$target || { echo "FAILED: revision B $$target"; status=1; }; \
 	done; exit $$status
+
+# Revision B's bench on release 1.1's synthesized and final netlists, where it must fail on the
+# ID register and the IDCODE. The target passes when sign-off's gatesim check fails there.
+revb-bench-on-release: $(REVB)/design.json $(RELEASE)/final.odb
+	signoff run signoff/$(DESIGN)_revb.toml -j $(THREADS) --only gatesim -D synth=$(RELEASE)/synth.v \
+	    -D layout=$(RELEASE)/final --out build/signoff/revb_bench_on_release > build/revb_bench_on_release.log 2>&1 || true
+	cat build/revb_bench_on_release.log
+	grep -q "^FAIL  gatesim" build/revb_bench_on_release.log
 
 check-chain-order:
 	$(MAKE) --no-print-directory $(RELEASE)/views/$(DESIGN)_chains.txt

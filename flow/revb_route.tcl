@@ -4,7 +4,7 @@
 # edits did not touch, the wires of that cell's nets are taken off too and the route runs again.
 # Then antenna repair, fill in the gaps, and the final database, DEF and netlist.
 read_db $::env(IN_DB)
-set_thread_count $::env(THREADS)
+source flow/platform.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/revb_edit.tcl
 set block [ord::get_db_block]

@@ -71,6 +71,13 @@ copies in the build folder, never committed. Results on the signed-off layout ar
        of the limits with another s_axis budget (record in views-readback)
      - six ``FAIL`` lines and ``VIEWS READBACK FAIL``, exit 2; ``FAIL ss: no input of
        ['s_axis_*'] was judged against its budget``, exit 1
+   * - flow/revb_cones.py (revision B's cone plan)
+     - release 1.1's synthesized netlist against itself; revision B's netlist with one NAND2 in
+       the accumulator mapped to AND2; a z3 that answers ``unknown``; a z3 that answers nothing
+     - ``CONES FAIL: no endpoint changed: the netlists are alike``, exit 1; the two accumulator
+       registers behind that gate listed as changed beside the four of the patch (6 in all);
+       ``CONES FAIL: z3 answered 'unknown' '' for 68 proofs``, exit 1;
+       ``CONES FAIL: z3 answered '' '' for 68 proofs``, exit 1
 
 The four-state check on the RTL is weaker than on the netlist: with a reset that is X, the RTL's
 if/else takes the else branch, so the broken RTL kept its control outputs known and failed only on
