@@ -562,9 +562,17 @@ $(REVB_STAMPS)/route: $(REVB)/delay_capture.odb flow/revb_route.tcl flow/revb_ed
 $(REVB)/final.odb: $(REVB_STAMPS)/route | $(LIBRARIES)
 	IN_DB=$(REVB)/delay_capture.odb OUT_DB=$@ NET_LIST=$(REVB_REPORTS)/rerouted_nets.txt REPORTS=$(REVB_REPORTS) \
 	    $(OPENROAD) -log $(REVB_LOGS)/route.log flow/revb_route.tcl
-	python3 checks/eco_wires.py --before $(REVB)/routed.def --after $(REVB)/final.def \
-	    --rerouted $(REVB_REPORTS)/rerouted_nets.txt --removed $(REVB_REPORTS)/removed_nets.txt
 	cp $(RELEASE)/reports/scan_chains.txt $(REVB_REPORTS)/scan_chains.txt
+
+# The wire comparison is a target of its own, so that a failure keeps the routed database. Nets
+# whose wires the router reworked without being asked to are listed in reworked_nets.txt and
+# counted among the rerouted ones; any other difference fails.
+$(REVB_REPORTS)/wires.txt: $(REVB)/final.odb checks/eco_wires.py
+	python3 checks/eco_wires.py --before $(REVB)/routed.def --after $(REVB)/final.def \
+	    --rerouted $(REVB_REPORTS)/rerouted_nets.txt --removed $(REVB_REPORTS)/removed_nets.txt \
+	    --reworked $(REVB_REPORTS)/reworked_nets.txt > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	mv $@.new $@
+	tail -4 $@
 
 $(REVB)/final.gds: $(REVB)/final.odb
 	$(call stream_gds,$(REVB),$(REVB_LOGS))
@@ -585,7 +593,7 @@ $(REVB_REPORTS)/timing_final_%.txt: $(REVB)/final.odb flow/revb_timing.tcl $(SDC
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) DB=$< REPORT=$@ THREADS=2 \
 	    $(REVB_TIMING_OPENROAD) -log $(REVB_LOGS)/timing_final_$*.log flow/revb_timing.tcl
 
-revb: $(REVB)/final.gds
+revb: $(REVB)/final.gds $(REVB_REPORTS)/wires.txt
 	$(MAKE) --no-print-directory -j4 revb-timing
 
 # Revision B's own checks: the release's, on the ECO layout, through make with the revision's

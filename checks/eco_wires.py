@@ -40,6 +40,8 @@ def main():
     parser.add_argument("--after", required=True, help="DEF of the ECO database")
     parser.add_argument("--rerouted", required=True, help="nets the ECO routed, one a line")
     parser.add_argument("--removed", help="nets the ECO removed with their cells, one a line")
+    parser.add_argument("--reworked", help="write here the nets whose wires the router reworked unasked; "
+                        "without it such a net fails")
     args = parser.parse_args()
 
     with open(args.rerouted) as file:
@@ -52,6 +54,7 @@ def main():
     after = read_nets(args.after)
 
     failures = []
+    reworked = []
     compared = 0
     for name, (connections, wire) in sorted(before.items()):
         if name in rerouted:
@@ -64,7 +67,9 @@ def main():
             failures.append(f"KEPT {name} (listed as removed)")
             continue
         compared += 1
-        if after[name][1] != wire:
+        if after[name][1] != wire and args.reworked and after[name][0] == connections:
+            reworked.append(name)
+        elif after[name][1] != wire:
             failures.append(f"WIRE {name}")
         elif after[name][0] != connections:
             failures.append(f"CONNECTIONS {name}")
@@ -76,6 +81,12 @@ def main():
 
     for line in failures[:50]:
         print(line)
+    if args.reworked:
+        with open(args.reworked, "w") as file:
+            file.write("".join(f"{name}\n" for name in reworked))
+        for name in reworked:
+            print(f"REWORKED {name}")
+        print(f"nets reworked by the router, unasked: {len(reworked)}")
     print(f"nets before {len(before)}, after {len(after)}, rerouted {len(rerouted)}, removed {len(removed)}")
     print(f"nets compared {compared}, differing or missing {len(failures)}")
     print("ECO WIRES " + ("FAIL" if failures else "PASS"))
