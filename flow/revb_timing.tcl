@@ -26,11 +26,14 @@ set_propagated_clock [all_clocks]
 set report [open $report_file w]
 puts $report "TIMING $mode $corner extracted [file tail $::env(DB)]"
 foreach side {max min} {
+    # A path from find_timing_paths is only valid until the next search, so it is read first.
     set path [lindex [find_timing_paths -path_delay $side -sort_by_slack] 0]
+    set slack [get_property $path slack]
+    set endpoint [get_full_name [get_property $path endpoint]]
     set failing [llength [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
         -slack_max 0]]
     puts $report [format "%-5s WNS %8.1f ps  failing %d  at %s" [expr {$side eq "max" ? "setup" : "hold"}] \
-        [get_property $path slack] $failing [get_full_name [get_property $path endpoint]]]
+        $slack $failing $endpoint]
 }
 set margin $::env(REVB_HOLD_MARGIN)
 set short [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]

@@ -21,8 +21,11 @@ gds = "$layout.gds"
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M8", "M9"]
-except = []
-reason = "none yet"
+except = ["output126", "output137", "_79872_", "_79743_", "_44880_", "_44866_", "_79871_",
+    "_79741_", "_79742_", "_44869_", "_44870_", "_44879_", "_44858_", "_44859_", "_44865_",
+    "_44868_", "_44874_", "_44877_", "_44878_", "_44857_", "_44864_", "_44867_", "_45363_",
+    "_44856_", "_45322_", "_45294_"]
+reason = "the gates that revision B's patch leaves without loads, removed by the ECO stage: the old read-data logic of apb_prdata[0] and [1] with their two output buffers, and the old next-state logic of u_tap.data_shift[28] and [29] (build/revb/reports/removed_cells.txt lists them in the order of removal)"
 
 # REVISION B'S TARGETS
 # No cell of release 1.1 moves; the cells added, removed and rerouted are those that the patch
