@@ -637,18 +637,22 @@ checks:
 	    $(MAKE) --no-print-directory $$target || { echo "FAILED: $$target"; status=1; }; \
 	done; exit $$status
 
-# Release 1.1 and revision B: both sign-off configurations, then both layouts' own checks.
-# SIGNOFF_FLAGS go to release 1.1's run and REVB_SIGNOFF_FLAGS to revision B's, so that one can
-# record its figures while the other is held to its record.
+# Release 1.1 and revision B: both sign-off configurations and both layouts' own checks, the four
+# side by side, each with its log in build/, then the chain order comparison, which reads both
+# views folders. SIGNOFF_FLAGS go to release 1.1's sign-off and REVB_SIGNOFF_FLAGS to revision
+# B's, so that one can record its figures while the other is held to its record.
+SIGNOFF_LOGS = build/signoff_$(DESIGN).log build/signoff_$(DESIGN)_revb.log build/checks.log build/revb_checks.log
+
 signoff: $(BUILD)/final.gds revb
-	status=0; signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) \
+	    > build/signoff_$(DESIGN).log 2>&1 & first=$$!; \
 	signoff run signoff/$(DESIGN)_revb.toml -j $(THREADS) --out build/signoff/$(DESIGN)_revb $(REVB_SIGNOFF_FLAGS) \
-	    || status=1; \
-	$(MAKE) --no-print-directory checks > build/checks.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory revb-checks > build/revb_checks.log 2>&1 & revision=$$!; \
-	wait $$release || status=1; wait $$revision || status=1; \
-	echo "=== own checks, release 1.1"; cat build/checks.log; \
-	echo "=== own checks, revision B"; cat build/revb_checks.log; \
+	    > build/signoff_$(DESIGN)_revb.log 2>&1 & second=$$!; \
+	$(MAKE) --no-print-directory checks > build/checks.log 2>&1 & third=$$!; \
+	$(MAKE) --no-print-directory revb-checks > build/revb_checks.log 2>&1 & fourth=$$!; \
+	for job in $$first $$second $$third $$fourth; do wait $$job || status=1; done; \
+	for log in $(SIGNOFF_LOGS); do echo "=== $$log"; cat $$log; done; \
 	$(MAKE) --no-print-directory check-chain-order || { echo "FAILED: check-chain-order"; status=1; }; \
 	exit $$status
 
