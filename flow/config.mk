@@ -121,7 +121,7 @@ ECO_SETUP_MARGIN = 20
 # ps of FF hold slack that revision B's ECO aims for in every mode (the specification asks for
 # at least 5 at sign-off), and the delay cell that it puts in front of a pin that no threshold
 # swap can slow enough
-REVB_HOLD_MARGIN = 6.5
+REVB_HOLD_MARGIN = 8
 REVB_DELAY_CELL = BUFx2_ASAP7_75t_R
 
 # CHECKS
