@@ -13,7 +13,10 @@ Hand-off views
 --------------
 
 ``make views`` writes every view from the signed-off routed database into build/flow/views, and
-``make check-views`` reads them back.
+``make check-views`` reads them back. Revision B's views are the same set, written from its ECO
+database into build/revb/views by ``make revb-checks``, which reads them back too. Its outline,
+pins, macros, grid, clock tree and scan chains are release 1.1's; only the netlist, the SPEF, the
+GDS and the timing models differ, by the patch and the hold cells.
 
 .. list-table::
    :header-rows: 1
@@ -294,8 +297,9 @@ all times (low outside the Shift states), so slices must not share a tdo wire. E
 slice whose instruction is BIST_RUN at Update-IR, and each reports its own status through
 BIST_STATUS. A run takes about 646 clk_smp cycles.
 
-The IDCODE of every slice is 0x15352001, with version 1, part number 0x5352 and manufacturer
-field 0x000. The value is a constant in the TAP's RTL, so the chip's JEDEC manufacturer code must
+The IDCODE of every slice is 0x15352001 in release 1.1 and 0x25352001 in revision B (release
+1.2), with the version field giving the revision, part number 0x5352 and manufacturer field
+0x000. The APB ``ID`` register reads 0x53545231 and 0x53545232 respectively. The value is a constant in the TAP's RTL, so the chip's JEDEC manufacturer code must
 be set there before tape-out, which changes the netlist and needs the flow and sign-off run again.
 All four slices then report the same code, and the chip's boundary-scan description tells them
 apart by their place in the chain. The slice has no boundary register, so EXTEST and

@@ -160,12 +160,14 @@ The test command is `bash .ci/run`. It runs the model checks, compares the vecto
 coefficient table with their generators, runs the BIST harness against a stuck bit and the
 four-state reset check on the RTL, the sign-off tool's lock, design, bench, coverage and mutant
 checks (in the background, beside the flow), the flow through placement with the scan stitch,
-the early sign-off on the placed database, the floorplan check and the scan chain check, and
-prints `N passed, N failed`.
+the early sign-off on the placed database, the floorplan check and the scan chain check, then
+makes revision B's patched copy of the sources and runs the sign-off tool's lock, design and
+bench checks on it, and prints `N passed, N failed`. Revision B's coverage and mutants are left
+to `make signoff`, to keep CI near 20 minutes.
 
 | command | what it does |
 |---|---|
-| `make signoff` | the whole flow to GDS, `signoff run` with every group, then the own checks |
+| `make signoff` | the whole flow to GDS and revision B's ECO stage, `signoff run` with every group on both configurations and the own checks on both layouts, side by side, then the chain order comparison |
 | `make place` | synthesis, floorplan, power grid, scan flop swap, placement and scan stitch |
 | `make cts` | clock trees and their balance, setup and hold repair in func and hold repair in shift and capture, then the clock check at placement parasitics, which stops the flow on a miss |
 | `make clock-tree` | the tree view of clk_smp with arrivals at every buffer, leaf and register (DB, CORNER and PARASITICS select the database, corner and parasitics) |
@@ -186,6 +188,11 @@ prints `N passed, N failed`.
 | `make pin-map` | the pin table of the integration notes, from the routed DEF |
 | `python3 -m model.vectors` | model checks, then the vectors in tests/cases |
 | `make -C tests/mbist` | BIST against a macro model with a stuck bit |
+| `make revb-src`, `make revb-synth` | revision B's copy of the sources with the patches of eco/ applied, and its synthesis |
+| `make revb` | revision B's ECO stage on a copy of release 1.1's finished database, to GDS, with the timing of the start and the result in each mode at SS and FF |
+| `make revb-checks` | the own checks on revision B's layout, from its build folder, its patched copy and its IDCODE |
+| `make check-chain-order` | revision B's chain order against release 1.1's |
+| `make revb-bench-on-release` | revision B's bench on release 1.1's netlists through sign-off's gatesim check, which must fail there |
 
 The own checks cover what `signoff` does not measure. Each was seen to fail on a bad input
 (records in runs/).
@@ -199,6 +206,10 @@ The own checks cover what `signoff` does not measure. Each was seen to fail on a
 | clocks | `make check-clocks`, and in `make cts` | clk_smp insertion and skew to every flop and SRAM, func and bist, SS and FF; on the routed layout with extracted parasitics, and on the tree stage's database with placement parasitics |
 | power sources | `make check-power-sources` | the committed bump feed points equal the grid stage's |
 | hand-off views | `make check-views` | abstract size, pins, sides and layers against the routed DEF; each corner's model against the flat layout's port timing and the port budgets; each flat SDC against its source set |
+| tester vectors | `make check-vectors` | IDCODE, chain flush and BIST vectors replayed on the routed netlist (IDCODE selects the revision's value) |
+| ECO wires | in `make eco` and `make revb` | every net that the ECO did not route, remove or (in revision B) see reworked by the router keeps its wire and pins |
+| cone plan | in `make revb` | the endpoints whose cones differ between the two netlists, proved equal or different by z3 |
+| chain order | `make check-chain-order` | revision B's traced chain order equals release 1.1's |
 
 The block is flat, so timing across a hierarchy does not apply.
 
