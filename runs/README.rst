@@ -64,6 +64,17 @@ Runs
      - as signoff-3
      - as signoff-3
      - release-1.1
+   * - revb-eco 1 to 4 (make revb on release 1.1's database rebuilt from empty, working folder)
+     - 9b39b9b to 2ba61a3
+     - ECO to GDS (attempts 2 and 3), sign-off of revision B on attempt 3: 27 passed, frozen
+       (26 removed gates, then excepted), goals (hold) and record failed
+     - +74.3 ps
+     - 0
+     - +4.953 ps
+     - incremental
+     - 0 router violations, 167,232 um; drc and lvs pass
+     - 98 cone and 24 delay cells added, 26 removed, 108 swaps
+     - revb-eco
    * - cts-a to cts-e (make cts on signoff-2's placement)
      - 10fb859 and the tree-stage changes, up to 5d05f33
      - clock tree and its check at placement parasitics (clk_smp skew at SS 117.5 ps on signoff-2's

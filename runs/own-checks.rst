@@ -78,6 +78,22 @@ copies in the build folder, never committed. Results on the signed-off layout ar
        registers behind that gate listed as changed beside the four of the patch (6 in all);
        ``CONES FAIL: z3 answered 'unknown' '' for 68 proofs``, exit 1;
        ``CONES FAIL: z3 answered '' '' for 68 proofs``, exit 1
+   * - checks/eco_wires.py (``--removed``, ``--reworked``)
+     - revision B's first routed ECO DEF (revb-eco attempt 2) against its start: with net102 added
+       to the removed list, and with _39708_ left off it
+     - ``nets compared 48422, differing or missing 1`` (net102 kept though listed as removed) and
+       ``ECO WIRES FAIL``; ``REMOVED _39708_`` and ``ECO WIRES FAIL``. Without ``--reworked``
+       the router's 65 unasked reworks fail as ``WIRE`` lines
+   * - tests/tester (IDCODE in the BIST vectors)
+     - revision B's IDCODE (0x25352001) expected from release 1.1's routed netlist of this
+       machine's rebuild
+     - ``cycle 1019: tdo is 1, expected L``, ``cycle 1043: tdo is 0, expected H`` (IDCODE bits 28
+       and 29) in both BIST files, ``VECTORS FAIL: bist_pass.vec, bist_fail.vec did not pass``
+   * - sign-off's gatesim with revision B's bench (the command of ``make revb-bench-on-release``, run with 6 jobs)
+     - release 1.1's synthesized and final netlists of this machine's rebuild
+     - ``FAIL  gatesim      16 of 24 items passed``: apb and reset_apb ``register 000 reads
+       53545231, expected 53545232``, tap ``shifted 5015352001, expected IDCODE 25352001 then
+       tdi``, reset_tap ``IDCODE 15352001 from the first TCK edge after trst_n``, on both netlists
 
 The four-state check on the RTL is weaker than on the netlist: with a reset that is X, the RTL's
 if/else takes the else branch, so the broken RTL kept its control outputs known and failed only on

@@ -28,11 +28,30 @@ except = ["output126", "output137", "_79872_", "_79743_", "_44880_", "_44866_", 
 reason = "the gates that revision B's patch leaves without loads, removed by the ECO stage: the old read-data logic of apb_prdata[0] and [1] with their two output buffers, and the old next-state logic of u_tap.data_shift[28] and [29] (build/revb/reports/removed_cells.txt lists them in the order of removal)"
 
 # REVISION B'S TARGETS
-# No cell of release 1.1 moves; the cells added, removed and rerouted are those that the patch
-# and the hold fix need (counts derived in the run record); hold at FF at least 5 ps.
+# No cell of release 1.1 moves; the cells added, removed, resized and rerouted are those that the
+# patch and the hold fix need, as derived in the run record from the stage's logs before sign-off
+# (signoff-4): 98 cone cells and 36 delay cells added; 26 gates left without loads removed; 229
+# threshold swaps; 232 nets routed, 67 reworked by the router and 24 removed. Hold at FF at least
+# 5 ps.
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 134
+
+[[goal]]
+figure = "cells_removed"
+max = 26
+
+[[goal]]
+figure = "cells_resized"
+max = 229
+
+[[goal]]
+figure = "nets_rerouted"
+max = 323
 
 [[goal]]
 figure = "hold_slack_ns"
