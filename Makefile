@@ -84,6 +84,23 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# The layout's LEF paths in the .lyt count from the DEF's folder, so it is made beside the DEF.
+# The SRAM has no GDS and stays an empty cell.
+define stream_gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(1)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) --reference-dir $(1)
+	GDS_ALLOW_EMPTY='$(MACRO_MASTER)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(1)/final.def \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(1)/final.gds -rd tech_file=$(1)/klayout.lyt \
+	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(2)/gds.log 2>&1
+	grep -q "No orphan cells" $(2)/gds.log
+endef
+
+# RELEASE STAGES
+# Revision B's own checks run make with its build folder as BUILD. The release's stage rules
+# would then point into that folder, so they are left out there; its ECO stage makes the
+# database that those checks read.
+ifneq ($(BUILD),$(REVB))
+
 # SYNTHESIS
 synth: $(BUILD)/synth.v
 
@@ -305,19 +322,7 @@ finish: $(BUILD)/final.gds
 $(STAMPS)/finish: $(BUILD)/eco.odb flow/finish.tcl FORCE
 	$(call stamp,THREADS VT_FLAVORS)
 
-# The layout's LEF paths in the .lyt count from the DEF's folder, so it is made beside the DEF.
-# The SRAM has no GDS and stays an empty cell.
-define stream_gds
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --output $(1)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) --reference-dir $(1)
-	GDS_ALLOW_EMPTY='$(MACRO_MASTER)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(1)/final.def \
-	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(1)/final.gds -rd tech_file=$(1)/klayout.lyt \
-	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(2)/gds.log 2>&1
-	grep -q "No orphan cells" $(2)/gds.log
-endef
 
-# Revision B's checks run make with its own build folder, where its ECO stage makes these two.
-ifneq ($(BUILD),$(REVB))
 $(BUILD)/final.odb: $(STAMPS)/finish | $(LIBRARIES)
 	$(OPENROAD) -log $(LOGS)/finish.log flow/finish.tcl
 
