@@ -64,6 +64,26 @@ Runs
      - as signoff-3
      - as signoff-3
      - release-1.1
+   * - signoff-4 (clone, build started empty, locked set beside; stopped)
+     - d6de841 (release flow), 2ba61a3 (ECO stage)
+     - release 1.1 to GDS, revision B's ECO to GDS and its timing; sign-off and own checks stopped
+     - +74.2 ps (stage's own timing)
+     - 0
+     - +6.0 ps (stage's own timing)
+     - incremental
+     - 0 router violations after the ECO route
+     - 98 cone and 36 delay cells added, 26 removed, 229 swaps
+     - signoff-4
+   * - ci12 (.ci/run, clean clone, empty HOME)
+     - 2ba61a3
+     - 11 passed, 0 failed, about 18 min
+     -
+     -
+     -
+     -
+     -
+     -
+     - README
    * - revb-eco 1 to 4 (make revb on release 1.1's database rebuilt from empty, working folder)
      - 9b39b9b to 2ba61a3
      - ECO to GDS (attempts 2 and 3), sign-off of revision B on attempt 3: 27 passed, frozen

@@ -17,7 +17,8 @@ vectors).
 
 ## Targets and results
 
-Figures come from run signoff-3 unless the table says otherwise: `make signoff` on a clone of
+The table's figures are release 1.1's; revision B's are in its section below. Figures come from
+run signoff-3 unless the table says otherwise: `make signoff` on a clone of
 main whose build folder started empty (2308380, then 7ee4d47, which changes no stage input), from
 synthesis through the ECO stage to GDS, `signoff run` with every group and the project's own
 checks. runs/ holds each run's record. Sign-off's verdict on that layout is `SIGNOFF PASS
@@ -89,8 +90,21 @@ Closed:
   clean clone of 791cf6c (ci11), and in 15 min 40 s from 7ee4d47 (ci10) with sign-off of
   signoff-3 running on the machine at the same time.
 
+- Revision B's ECO stage to GDS on release 1.1's database: cone plan with proofs, patch, hold
+  by threshold swaps and delay cells, incremental route of the new cells (0 violations), refill,
+  GDS and timing (runs/revb-eco, runs/signoff-4). The ECO stage has now routed new cells into the
+  routed block.
+- CI runs revision B's lock, design and bench on the patched copy too: 11 passed, 0 failed in
+  about 18 minutes from a clean clone of 2ba61a3 (ci12), beside other runs.
+
 Open:
 
+- Revision B (release 1.2) is not signed off: signoff-4's sign-off and own checks were stopped
+  (runs/signoff-4). With a 6.5 ps margin, sign-off read +4.953 ps of FF hold (revb-eco); the
+  margin is now 8 ps, whose layout reads +6.0 ps or more in the stage's own timing, not yet in
+  sign-off.
+- The ECO route reworks about 65 nets that it was not asked to route, about half of them clock
+  nets, to clear its last violations. They count as rerouted; that was not avoided.
 - Hold at FF is +1.6 ps in signoff-3, against +2.9 ps in signoff-2. The path is the input port
   s_axis_tdata[26] into u_sample_in.word_data[26]_reg, whose cells are RVT already, so the ECO's
   threshold swaps cannot slow it; its flop on the west edge is clocked 19 ps after the register
@@ -100,11 +114,9 @@ Open:
   on the placement estimate, where that branch sat at the mean; at global route it was already
   late (runs/clock-tree-2).
 - The tree stage's sizing passes take about 9 minutes of the 18 that `make cts` takes.
-- The ECO stage's route of new cells into the routed block is not proven. With buffers on
-  signoff-1's database the detailed router did not converge in the time set (runs/eco-1), so hold
-  is repaired by threshold swaps, which cannot help a path whose cells are all RVT already (the
-  input path above stays at +1.5 ps in shift and +1.6 ps in the other modes in the stage's own
-  timing).
+- Release 1.1's own ECO stage still repairs hold by threshold swaps only, which cannot help a
+  path whose cells are all RVT already (the input path above stays at +1.5 ps in shift and
+  +1.6 ps in the other modes). Revision B's stage adds delay cells there.
 - The trunk of the clock tree is the tree builder's H-tree with the project's settings. The
   listing showed it balanced to its fourth level within 2.4 ps (runs/clock-tree-2), so no trunk
   was designed by hand; only the clones of its last stage are placed by the flow.
@@ -121,6 +133,39 @@ Open:
 - The timing models carry late clock-to-output arcs only, so the chip must take hold on the
   block's outputs from the netlist and SPEF (runs/views-readback, integration notes).
 - IDCODE's manufacturer field is 0x000, to be replaced by the chip's JEDEC code.
+
+## Release 1.2 (revision B): not signed off
+
+Revision B changes two identification constants and raises FF hold, as a functional ECO on
+release 1.1's finished database: IDCODE 0x25352001 (version 2; 0x15352001 in release 1.1), APB
+`ID` 0x53545232 (0x53545231), and FF hold at least +5 ps at every endpoint in every mode (+1.6 ps
+in signoff-3). Nothing else changes. Release 1.1's RTL and flow scripts are as they were; the
+RTL and bench changes are patches in eco/ that make applies to a copy (`make revb-src`), which
+the same synthesis script and settings synthesize. The ECO stage (`make revb`) copies the changed
+cones from revision B's netlist into a copy of release 1.1's final database (flow/revb_cones.py
+finds them and proves the others equal with z3; flow/revb_patch.tcl), removes the gates left
+without loads, places the new cells in fill room with every other cell locked, runs the
+release's threshold swaps with an 8 ps margin and puts delay cells where they fall short
+(flow/revb_delay.tcl), routes incrementally, refills the gaps and streams the GDS
+(flow/revb_route.tcl). signoff/sorrento_str_revb.toml signs it off, with the same limits, a
+[frozen] table against release 1.1's database and revision B's own targets as goals.
+
+Status: the stage runs to GDS, but revision B has no sign-off verdict yet.
+
+| figure | release 1.1 (signoff-3) | revision B | run |
+|---|---|---|---|
+| cells added | | 98 cone cells, 36 delay cells | signoff-4 stage (2ba61a3) |
+| cells removed, moved | | 26 gates left without loads, 0 moved | signoff-4 stage |
+| threshold swaps | 18 | 229 (227 func, 2 shift) | signoff-4 stage |
+| nets rerouted | 0 | 232 routed, 67 reworked by the router (32 clock nets), 24 removed | signoff-4 stage |
+| detailed route | | 0 violations after 5 iterations, 39 min 48 s | signoff-4 stage |
+| FF hold, worst, stage's own timing | +1.5 ps (shift) to +1.7 ps (bist) | +6.0 ps (shift) to +7.3 ps (bist) | signoff-4 stage |
+| SS setup, func and bist, stage's own timing | +72.8 ps, +75.5 ps | +74.2 ps, +75.3 ps | signoff-4 stage |
+| sign-off with a 6.5 ps margin | | 27 passed; hold +4.953 ps at FF missed the 5 ps goal | revb-eco |
+
+Release 1.2 is not signed off, and release 1.1 remains the signed-off layout. What is left:
+sign-off of both configurations and the own checks on both layouts from signoff-4's build (its
+first pass was stopped, runs/signoff-4), then `signoff run --release` on both.
 
 ## Release 1.1
 
@@ -214,6 +259,6 @@ The own checks cover what `signoff` does not measure. Each was seen to fail on a
 The block is flat, so timing across a hierarchy does not apply.
 
 Tools: the installed `signoff` command is the project's sign-off and is required; Yosys (with
-read_slang), OpenROAD, OpenSTA, Verilator, Icarus Verilog 13 and KLayout as installed with the
-ORFS ASAP7 platform; Python 3.11 with numpy and pytest. build/ is a scratch folder and may be a
+read_slang), OpenROAD, OpenSTA, Verilator, Icarus Verilog 13, KLayout and z3 as installed with the
+ORFS ASAP7 platform; GNU patch; Python 3.11 with numpy and pytest. build/ is a scratch folder and may be a
 link.
