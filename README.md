@@ -95,7 +95,8 @@ Closed:
   GDS and timing (runs/revb-eco, runs/signoff-4). The ECO stage has now routed new cells into the
   routed block.
 - CI runs revision B's lock, design and bench on the patched copy too: 11 passed, 0 failed in
-  about 18 minutes from a clean clone of 2ba61a3 (ci12), beside other runs.
+  17 min 30 s from a clean clone of f440c6a (ci13), and in about 18 minutes from 2ba61a3 (ci12),
+  beside other runs.
 
 Open:
 
