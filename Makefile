@@ -628,9 +628,7 @@ revb-bench-on-release: $(REVB)/design.json $(RELEASE)/final.odb
 check-chain-order:
 	$(MAKE) --no-print-directory $(RELEASE)/views/$(DESIGN)_chains.txt
 	$(REVB_MAKE) $(REVB)/views/$(DESIGN)_chains.txt
-	diff <(grep -v '^#' $(CHAIN_ORDER_BEFORE)) <(grep -v '^#' $(CHAIN_ORDER_AFTER)) > /dev/null \
-	    && echo "CHAIN ORDER PASS: $(CHAIN_ORDER_AFTER) equals $(CHAIN_ORDER_BEFORE)" \
-	    || { echo "CHAIN ORDER FAIL: $(CHAIN_ORDER_AFTER) differs from $(CHAIN_ORDER_BEFORE)"; exit 1; }
+	python3 checks/chain_order.py --before $(CHAIN_ORDER_BEFORE) --after $(CHAIN_ORDER_AFTER)
 
 # SIGN-OFF
 # signoff judges the layout, and the own checks cover what it does not measure. Every check

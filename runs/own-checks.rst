@@ -94,6 +94,13 @@ copies in the build folder, never committed. Results on the signed-off layout ar
      - ``FAIL  gatesim      16 of 24 items passed``: apb and reset_apb ``register 000 reads
        53545231, expected 53545232``, tap ``shifted 5015352001, expected IDCODE 25352001 then
        tdi``, reset_tap ``IDCODE 15352001 from the first TCK edge after trst_n``, on both netlists
+   * - checks/chain_order.py (check-chain-order)
+     - release 1.1's chain table of this machine's rebuild against copies of itself: one link's
+       position changed, one link left out, only the header lines, a line of text appended, and
+       every flop's master swapped to another threshold
+     - ``CHAIN ORDER FAIL: 1 differences``, exit 1; ``chain headers count 5499 links, 5498
+       read``, exit 1; ``no chain read``, exit 1; ``unparsed line: garbage``, exit 1; the threshold
+       copy passes, since the check leaves cell masters out
 
 The four-state check on the RTL is weaker than on the netlist: with a reset that is X, the RTL's
 if/else takes the else branch, so the broken RTL kept its control outputs known and failed only on

@@ -255,7 +255,7 @@ The own checks cover what `signoff` does not measure. Each was seen to fail on a
 | tester vectors | `make check-vectors` | IDCODE, chain flush and BIST vectors replayed on the routed netlist (IDCODE selects the revision's value) |
 | ECO wires | in `make eco` and `make revb` | every net that the ECO did not route, remove or (in revision B) see reworked by the router keeps its wire and pins |
 | cone plan | in `make revb` | the endpoints whose cones differ between the two netlists, proved equal or different by z3 |
-| chain order | `make check-chain-order` | revision B's traced chain order equals release 1.1's |
+| chain order | `make check-chain-order` | revision B's traced chains, their flops in order with clock and polarity, and the flops outside them equal release 1.1's (cell masters left out, since threshold swaps change them) |
 
 The block is flat, so timing across a hierarchy does not apply.
 
