@@ -20,6 +20,9 @@ export BUILD REPORTS
 
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 SDC_FILES = $(wildcard constraints/*.sdc)
+# The sign-off modes; the hand-off views and revision B's stage use them too, so they stand outside
+# the release stage rules.
+MODES = func bist shift capture
 
 # RTL
 design_list = $(shell [ -f $(DESIGN_JSON) ] && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN_JSON) $(1))
@@ -170,7 +173,6 @@ $(BUILD)/placed.odb: $(STAMPS)/stitch | $(LIBRARIES)
 	head -7 $(REPORTS)/stitch.txt
 
 # TIMING
-MODES = func bist shift capture
 timing: $(foreach mode,$(MODES),$(REPORTS)/timing_$(mode).txt)
 
 $(STAMPS)/timing_%: $(BUILD)/placed.odb flow/timing.tcl flow/platform.tcl $(SDC_FILES) FORCE
