@@ -4,7 +4,7 @@ SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: revb revb-timing revb-checks check-chain-order revb-bench-on-release revb-src revb-synth clock-tree eco routed_timing views check-views unit-picture pin-map check-x-rtl check-x check-scan-final check-scan-shift check-vectors chain-table check-clocks check-final power-sources check-power-sources signoff checks synth floorplan pdn ir_estimate scan place cts route route_timing finish timing check-floorplan check-scan early ci picture clean FORCE
+.PHONY: revb revb-picture revb-timing revb-checks check-chain-order revb-bench-on-release revb-src revb-synth clock-tree eco routed_timing views check-views unit-picture pin-map check-x-rtl check-x check-scan-final check-scan-shift check-vectors chain-table check-clocks check-final power-sources check-power-sources signoff checks synth floorplan pdn ir_estimate scan place cts route route_timing finish timing check-floorplan check-scan early ci picture clean FORCE
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR = /tmp
@@ -663,3 +663,11 @@ signoff: $(BUILD)/final.gds revb
 
 clean:
 	rm -rf $(BUILD) $(REVB)
+
+# Revision B's ECO drawn on its routed layout: added cone and delay cells, the removed gates' place
+# in release 1.1, and the nets the stage routed or the router reworked.
+revb-picture: $(REVB)/final.odb
+	klayout -zz -rd def_file=$(REVB)/final.def -rd release_def=$(RELEASE)/final.def \
+	    -rd removed_cells=$(REVB_REPORTS)/removed_cells.txt -rd rerouted_nets=$(REVB_REPORTS)/rerouted_nets.txt \
+	    -rd reworked_nets=$(REVB_REPORTS)/reworked_nets.txt -rd macro_master=$(MACRO_MASTER) \
+	    -rd png_file=runs/revb.png -r flow/revb_picture.py

@@ -16,7 +16,8 @@ Hand-off views
 ``make check-views`` reads them back. Revision B's views are the same set, written from its ECO
 database into build/revb/views by ``make revb-checks``, which reads them back too. Its outline,
 pins, macros, grid, clock tree and scan chains are release 1.1's; only the netlist, the SPEF, the
-GDS and the timing models differ, by the patch and the hold cells.
+GDS and the timing models differ, by the patch and the hold cells, and the chain table names the
+new threshold flavor of the 225 scan flops that the hold repair swapped, in the same order.
 
 .. list-table::
    :header-rows: 1
@@ -299,8 +300,9 @@ BIST_STATUS. A run takes about 646 clk_smp cycles.
 
 The IDCODE of every slice is 0x15352001 in release 1.1 and 0x25352001 in revision B (release
 1.2), with the version field giving the revision, part number 0x5352 and manufacturer field
-0x000. The APB ``ID`` register reads 0x53545231 and 0x53545232 respectively. The value is a constant in the TAP's RTL, so the chip's JEDEC manufacturer code must
-be set there before tape-out, which changes the netlist and needs the flow and sign-off run again.
-All four slices then report the same code, and the chip's boundary-scan description tells them
-apart by their place in the chain. The slice has no boundary register, so EXTEST and
+0x000. The APB ``ID`` register reads 0x53545231 and 0x53545232 respectively. The value is a
+constant in the TAP's RTL, so the chip's JEDEC manufacturer code must be set there before
+tape-out, which changes the netlist and needs the flow and sign-off run again. All four slices
+then report the same code, and the chip's boundary-scan description tells them apart by their
+place in the chain. The slice has no boundary register, so EXTEST and
 SAMPLE/PRELOAD select the bypass register and the pad ring provides the boundary scan.

@@ -64,7 +64,49 @@ Runs
      - as signoff-3
      - as signoff-3
      - release-1.1
-   * - signoff-4 (clone, build started empty, locked set beside; stopped)
+   * - signoff-4 closing pass (make signoff, new clone, build started empty, locked set beside)
+     - 07c6a28
+     - release 1.1 and revision B's ECO to GDS; SIGNOFF PASS sorrento_str (29 passed) and
+       sorrento_str_revb (30 passed); every own check on both layouts; chain order unchanged
+     - +74.2 ps (revision B), +72.8 ps (release 1.1)
+     - 0
+     - +6.196 ps (revision B), +1.6 ps (release 1.1)
+     - incremental
+     - 0 router violations, 167,242 um; drc and lvs pass
+     - 134 cells added, 26 removed, 229 resized, 0 moved, 323 nets rerouted; 48,237 cells
+     - signoff-4
+   * - release-1.2 (signoff run --release on both configurations of signoff-4's build)
+     - 07c6a28
+     - see runs/release-1.2
+     -
+     -
+     -
+     -
+     -
+     -
+     - release-1.2
+   * - ci14 (.ci/run, clean clone, empty HOME)
+     - 07c6a28
+     - 11 passed, 0 failed, 13 min 12 s, beside signoff-4's closing pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - README
+   * - signoff-4 second pass (first pass's build)
+     - a146450
+     - SIGNOFF PASS on both (29 passed each); revision B's check-views and the chain order failed
+       on Makefile faults (fixed at bb03efd and 5b91fbc)
+     - +74.2 ps
+     - 0
+     - +6.196 ps
+     - incremental
+     - 0 router violations
+     - as the closing pass
+     - signoff-4
+   * - signoff-4 first pass (clone, build started empty, locked set beside; stopped)
      - d6de841 (release flow), 2ba61a3 (ECO stage)
      - release 1.1 to GDS, revision B's ECO to GDS and its timing; sign-off and own checks stopped
      - +74.2 ps (stage's own timing)
@@ -347,4 +389,7 @@ Runs
      -
      - mutants-2
 
-The layout picture (final.png) and the unit picture (units.png) are made by ``make picture`` and ``make unit-picture`` from the routed DEF of signoff-3. placed.png is the placed DEF of place-1.
+The layout picture (final.png) and the unit picture (units.png) are made by ``make picture`` and
+``make unit-picture`` from the routed DEF of signoff-3. placed.png is the placed DEF of place-1.
+revb.png is made by ``make revb-picture`` from revision B's routed DEF of signoff-4's closing pass:
+the cells and nets that its ECO added, removed or routed.

@@ -17,39 +17,41 @@ vectors).
 
 ## Targets and results
 
-The table's figures are release 1.1's; revision B's are in its section below. Figures come from
-run signoff-3 unless the table says otherwise: `make signoff` on a clone of
-main whose build folder started empty (2308380, then 7ee4d47, which changes no stage input), from
-synthesis through the ECO stage to GDS, `signoff run` with every group and the project's own
-checks. runs/ holds each run's record. Sign-off's verdict on that layout is `SIGNOFF PASS
-sorrento_str: 28 passed`, lock included, every own check passes and the pending list is empty, so
-the block is signed off (release 1.1 below). Figures for the SRAMs rest on their typical-only
+Release 1.2 (revision B, run signoff-4) is the signed-off layout; release 1.1 (run signoff-3) is
+the layout it was changed from, and its column shows the figures that revision B keeps or
+changes. signoff-4 is `make signoff` on a clone of 07c6a28 whose build folder started empty,
+from synthesis through release 1.1's ECO stage to GDS, then revision B's ECO stage on that
+database, `signoff run` with every group on both configurations and the project's own checks on
+both layouts. signoff-3 is the same for release 1.1 alone (2308380, then 7ee4d47, which changes
+no stage input). runs/ holds each run's record. Figures for the SRAMs rest on their typical-only
 model and are estimates.
 
-| target | requirement | measured | run |
+| target | requirement | release 1.1 (signoff-3) | revision B (signoff-4) |
 |---|---|---|---|
-| throughput | 4 samples per clock, sustained | 4.0 (bench_samples_per_cycle) | signoff-3 |
-| bench against the model | every run passes | 12 of 12 runs, 17 of 17 items | signoff-3 |
-| bench on gates, BIST from the TAP included | every run passes on the synthesized and final netlists | 24 of 24 items | signoff-3 |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%) | signoff-3 |
-| coverage of lines and branches | 90% each | 99.8% of lines, 99.4% of branches | signoff-3 |
-| placed instances | about 50,000 | 50,601 (48,129 cells, 2,460 taps, 12 macros), INTERP_TAPS = 6 | signoff-3 |
-| setup, every mode, SS with 5% OCV and 27 ps uncertainty | not negative | +72.8 ps (func), +75.5 ps (bist), +1,792.9 ps (shift and capture) | signoff-3 |
-| hold, every mode, FF (and SS, TT) | not negative | +1.6 ps at FF, +8.4 ps at TT, +16.7 ps at SS | signoff-3 |
-| clk_smp insertion and skew to every flop and SRAM, func and bist | 350 ps, 80 ps | 245.0 to 279.4 ps, skew 34.4 ps at SS; 141.4 to 166.4 ps, skew 25.0 ps at FF (5,364 sinks, extracted) | signoff-3 |
-| outline and utilization | 2:1 at 54%, die at most 14,193 um2 | 168.48 x 84.24 um (14,193 um2) fixed, 55.7% routed | signoff-3 |
-| pins and macros | samples west, symbols east, APB and test south | 260 pins in 7 groups as planned, each chain's ports in its own south slot, macros as planned | signoff-3 |
-| signal and supply layers | signals M1 to M7, M8 and M9 power | signals M2 to M7 used (M7: 11 um), M8 and M9 straps only | signoff-3 |
-| SLVT share | at most 35% of cells | 0% (LVT and RVT only) | signoff-3 |
-| static IR drop | 2.4% at the workload's power | 1.83% (11.5 mV), with 4.29 mW per SRAM | signoff-3 |
-| scan | 16 chains balanced within one flop, lockups at clock changes | 16 chains of 343 or 344, 7 DLLx1 lockups, shift passes through every chain | signoff-3 |
-| scan stitch wire | under 3% of routed signal wire | 2.79% (4,651 of 166,798 um) | signoff-3 |
-| four-state reset | no control output unknown after reset | pass on the RTL and the routed netlist | signoff-3 |
-| routing, DRC, LVS | clean | 0 router violations, 166,798 um; drc and lvs pass | signoff-3 |
-| equivalence and RTL match | proved | equiv 6 of 6, rtl 7 of 7 | signoff-3 |
-| power at the workload | reported | 67.7 mW at SS, 51.5 mW of it SRAM (estimate), 1.9 mW leakage | signoff-3 |
-| tester vectors | the flush and BIST sequences of the test description replay on the routed netlist | flush, BIST pass and BIST with one failing macro pass | signoff-3 |
-| hand-off views | built from the routed database and read back | GDS, abstract, netlist, SPEF, four standalone SDCs, models at SS, TT and FF; read back: pass | signoff-3 |
+| sign-off | SIGNOFF PASS, lock included | `SIGNOFF PASS sorrento_str: 28 passed` | `SIGNOFF PASS sorrento_str_revb: 30 passed` |
+| throughput | 4 samples per clock, sustained | 4.0 (bench_samples_per_cycle) | 4.0 |
+| bench against the model | every run passes | 12 of 12 runs, 17 of 17 items | 12 of 12 runs, 17 of 17 items |
+| bench on gates, BIST from the TAP included | every run passes on the synthesized and final netlists | 24 of 24 items | 24 of 24 items |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%) | 90%, 90% |
+| coverage of lines and branches | 90% each | 99.8% of lines, 99.4% of branches | 99.8%, 99.4% |
+| placed instances | about 50,000 | 50,601 (48,129 cells, 2,460 taps, 12 macros), INTERP_TAPS = 6 | 50,709 (48,237 cells) |
+| setup, every mode, SS with 5% OCV and 27 ps uncertainty | not negative | +72.8 ps (func), +75.5 ps (bist), +1,792.9 ps (shift and capture) | +74.2 ps (func), +75.3 ps (bist), +1,793.1 ps (shift and capture) |
+| hold, every mode, FF (and SS, TT) | not negative; revision B at least +5 ps at FF | +1.6 ps at FF, +8.4 ps at TT, +16.7 ps at SS | +6.2 ps at FF (+7.3 ps in bist), +12.7 ps at TT, +20.8 ps at SS |
+| clk_smp insertion and skew to every flop and SRAM, func and bist | 350 ps, 80 ps | 245.0 to 279.4 ps, skew 34.4 ps at SS; 141.4 to 166.4 ps, skew 25.0 ps at FF (5,364 sinks, extracted) | 245.1 to 279.5 ps, skew 34.5 ps at SS; 141.4 to 166.6 ps, skew 25.1 ps at FF |
+| outline and utilization | 2:1 at 54%, die at most 14,193 um2 | 168.48 x 84.24 um (14,193 um2) fixed, 55.7% routed | same outline, 55.8% routed |
+| pins and macros | samples west, symbols east, APB and test south | 260 pins in 7 groups as planned, each chain's ports in its own south slot, macros as planned | unchanged ([frozen]: 0 changes to ports, pins, pin order, outline) |
+| signal and supply layers | signals M1 to M7, M8 and M9 power | signals M2 to M7 used (M7: 11 um), M8 and M9 straps only | the same; M8 and M9 unchanged ([frozen]) |
+| SLVT share | at most 35% of cells | 0% (LVT and RVT only) | 0% |
+| static IR drop | 2.4% at the workload's power | 1.83% (11.5 mV), with 4.29 mW per SRAM | 1.83% (11.5 mV) |
+| scan | 16 chains balanced within one flop, lockups at clock changes | 16 chains of 343 or 344, 7 DLLx1 lockups, shift passes through every chain | the same chains in the same order, shift passes through every chain |
+| scan stitch wire | under 3% of routed signal wire | 2.79% (4,651 of 166,798 um) | 2.77% (4,635 of 167,242 um) |
+| four-state reset | no control output unknown after reset | pass on the RTL and the routed netlist | pass on the patched RTL and the routed netlist |
+| routing, DRC, LVS | clean | 0 router violations, 166,798 um; drc and lvs pass | 0 router violations, 167,242 um; drc and lvs pass |
+| equivalence and RTL match | proved | equiv 6 of 6, rtl 7 of 7 | equiv 6 of 6 (against revision B's netlist), rtl 7 of 7 |
+| power at the workload | reported | 67.7 mW at SS, 51.5 mW of it SRAM (estimate), 1.9 mW leakage | 67.7 mW at SS (estimate), 1.9 mW leakage |
+| tester vectors | the flush and BIST sequences of the test description replay on the routed netlist | flush, BIST pass and BIST with one failing macro pass | the same, with IDCODE 0x25352001 read first |
+| hand-off views | built from the routed database and read back | GDS, abstract, netlist, SPEF, four standalone SDCs, models at SS, TT and FF; read back: pass | the same set from the ECO database; read back: pass |
+| ECO ([frozen] figures) | cells moved 0; added, removed and rerouted no more than the patch and the hold fix need | | 134 added, 26 removed, 229 resized, 0 moved, 323 nets rerouted |
 
 ## Status
 
@@ -90,26 +92,31 @@ Closed:
   clean clone of 791cf6c (ci11), and in 15 min 40 s from 7ee4d47 (ci10) with sign-off of
   signoff-3 running on the machine at the same time.
 
-- Revision B's ECO stage to GDS on release 1.1's database: cone plan with proofs, patch, hold
-  by threshold swaps and delay cells, incremental route of the new cells (0 violations), refill,
-  GDS and timing (runs/revb-eco, runs/signoff-4). The ECO stage has now routed new cells into the
-  routed block.
+- Release 1.2 (revision B) as a functional ECO on release 1.1's routed database: patches in
+  eco/, cone plan with proofs, patch, hold by threshold swaps and delay cells, incremental route
+  of the new cells (0 violations), refill, GDS and timing (runs/revb-eco, runs/signoff-4). The
+  ECO stage has now routed new cells into the routed block. signoff-4: `SIGNOFF PASS
+  sorrento_str_revb: 30 passed` and `SIGNOFF PASS sorrento_str: 29 passed` in one run, every own
+  check on both layouts, chain order unchanged; `signoff run --release` passes on both
+  (runs/release-1.2).
 - CI runs revision B's lock, design and bench on the patched copy too: 11 passed, 0 failed in
-  17 min 30 s from a clean clone of f440c6a (ci13), and in about 18 minutes from 2ba61a3 (ci12),
-  beside other runs.
+  13 min 12 s from a clean clone of 07c6a28 (ci14), beside signoff-4's closing pass.
 
 Open:
 
-- Revision B (release 1.2) is not signed off: signoff-4's sign-off and own checks were stopped
-  (runs/signoff-4). With a 6.5 ps margin, sign-off read +4.953 ps of FF hold (revb-eco); the
-  margin is now 8 ps, whose layout reads +6.0 ps or more in the stage's own timing, not yet in
-  sign-off.
 - The ECO route reworks about 65 nets that it was not asked to route, about half of them clock
   nets, to clear its last violations. They count as rerouted; that was not avoided.
-- Hold at FF is +1.6 ps in signoff-3, against +2.9 ps in signoff-2. The path is the input port
-  s_axis_tdata[26] into u_sample_in.word_data[26]_reg, whose cells are RVT already, so the ECO's
-  threshold swaps cannot slow it; its flop on the west edge is clocked 19 ps after the register
-  that the input budget counts from (runs/signoff-3).
+- In release 1.1, hold at FF is +1.6 ps (signoff-3), against +2.9 ps in signoff-2. The path is
+  the input port s_axis_tdata[26] into u_sample_in.word_data[26]_reg, whose cells are RVT
+  already, so the ECO's threshold swaps cannot slow it; its flop on the west edge is clocked 19 ps
+  after the register that the input budget counts from (runs/signoff-3). Revision B puts a delay
+  cell there and reads +6.2 ps (signoff-4).
+- Revision B's goals for cells added, removed and resized and nets rerouted were set from the
+  ECO stage's logs of signoff-4's first pass, after its ECO and before its sign-off; its record
+  row comes from signoff-4's second pass (runs/signoff-4).
+- Sign-off does not count fill cells: revision B's patch took 386 out and its route put 188 in.
+- Revision B's stage put delay cells on the D pins of u_smp_reset_sync.stage1_reg and
+  u_apb_reset_sync.stage1_reg. Sign-off's crossings group passes on that layout (signoff-4).
 - The flops behind the estimator's tail gate are the latest clk_smp sinks after the route, 8 ps
   after any other branch (34.4 ps of skew at SS, 26.4 ps without them). The tree stage balances
   on the placement estimate, where that branch sat at the mean; at global route it was already
@@ -135,7 +142,13 @@ Open:
   block's outputs from the netlist and SPEF (runs/views-readback, integration notes).
 - IDCODE's manufacturer field is 0x000, to be replaced by the chip's JEDEC code.
 
-## Release 1.2 (revision B): not signed off
+## Release 1.2 (revision B)
+
+Release 1.2 is the layout of run signoff-4, closing commit 07c6a28, and is signed off: `signoff
+run` gives `SIGNOFF PASS sorrento_str_revb: 30 passed` and, on the rebuilt release 1.1 in the same
+run, `SIGNOFF PASS sorrento_str: 29 passed` with its record within 2% of signoff-3; every own
+check passes on both layouts, the chain order is unchanged, the pending list is empty, and
+`signoff run --release` passes on both configurations of that build (runs/release-1.2).
 
 Revision B changes two identification constants and raises FF hold, as a functional ECO on
 release 1.1's finished database: IDCODE 0x25352001 (version 2; 0x15352001 in release 1.1), APB
@@ -151,22 +164,30 @@ release's threshold swaps with an 8 ps margin and puts delay cells where they fa
 (flow/revb_route.tcl). signoff/sorrento_str_revb.toml signs it off, with the same limits, a
 [frozen] table against release 1.1's database and revision B's own targets as goals.
 
-Status: the stage runs to GDS, but revision B has no sign-off verdict yet.
+| figure | release 1.1 (signoff-3) | revision B (signoff-4) |
+|---|---|---|
+| cells added | | 134: 98 cone cells, 36 delay cells (BUFx2_ASAP7_75t_R) |
+| cells removed, moved | | 26 gates left without loads, 0 moved |
+| cells resized (threshold swaps) | 18 | 229 (227 in func, 2 in shift; 225 of them scan flops) |
+| nets rerouted | 0 | 323: 232 routed by the stage, 67 reworked by the router (32 clock nets), 24 removed |
+| detailed route of the ECO | | 0 violations after 5 iterations |
+| FF hold, worst | +1.6 ps (s_axis_tdata[26] into u_sample_in.word_data[26]_reg) | +6.2 ps (s_axis_tdata[67] into u_sample_in.word_forced[67]_reg), +7.3 ps in bist |
+| SS setup, func and bist | +72.8 ps, +75.5 ps | +74.2 ps, +75.3 ps |
+| hold at TT and SS | +8.4 ps, +16.7 ps | +12.7 ps, +20.8 ps |
+| placed cells, routed wire | 48,129, 166,798 um | 48,237, 167,242 um |
+| power at the workload, static drop | 67.7 mW, 1.83% | 67.7 mW, 1.83% |
 
-| figure | release 1.1 (signoff-3) | revision B | run |
-|---|---|---|---|
-| cells added | | 98 cone cells, 36 delay cells | signoff-4 stage (2ba61a3) |
-| cells removed, moved | | 26 gates left without loads, 0 moved | signoff-4 stage |
-| threshold swaps | 18 | 229 (227 func, 2 shift) | signoff-4 stage |
-| nets rerouted | 0 | 232 routed, 67 reworked by the router (32 clock nets), 24 removed | signoff-4 stage |
-| detailed route | | 0 violations after 5 iterations, 39 min 48 s | signoff-4 stage |
-| FF hold, worst, stage's own timing | +1.5 ps (shift) to +1.7 ps (bist) | +6.0 ps (shift) to +7.3 ps (bist) | signoff-4 stage |
-| SS setup, func and bist, stage's own timing | +72.8 ps, +75.5 ps | +74.2 ps, +75.3 ps | signoff-4 stage |
-| sign-off with a 6.5 ps margin | | 27 passed; hold +4.953 ps at FF missed the 5 ps goal | revb-eco |
+![Revision B's ECO on its routed layout: added cells, removed gates, routed and reworked nets](runs/revb.png)
 
-Release 1.2 is not signed off, and release 1.1 remains the signed-off layout. What is left:
-sign-off of both configurations and the own checks on both layouts from signoff-4's build (its
-first pass was stopped, runs/signoff-4), then `signoff run --release` on both.
+The hand-off views of revision B are built from the ECO database by `make revb-checks` (through
+the views check) into build/revb/views, as release 1.1's are: the routed GDS, the abstract LEF
+(the same pins and outline), the routed netlist, the SPEF, a standalone SDC for each of func,
+bist, shift and capture, a timing model at SS, TT and FF and the chain order. The SDCs are
+release 1.1's constraints; the integration notes and the test description give both revisions'
+ID and IDCODE.
+
+The ECO attempts that decided something are in runs/revb-eco (6.5 ps margin: sign-off read
++4.953 ps of FF hold and missed the 5 ps goal) and runs/signoff-4 (8 ps margin).
 
 ## Release 1.1
 
@@ -178,7 +199,9 @@ flow/config.mk on one line, with the same value, and no stage ran again. Against
 changes the clock tree stage alone: clk_smp skew 34.4 ps at SS and 25.0 ps at FF (118.9 and
 74.4 ps), no SRAM on the clock-gate branch, setup +72.8 ps in func (+63.4), hold at FF +1.6 ps
 (+2.9), static drop 1.83% (2.02%) and 50,601 placed instances (50,654). The RTL, synthesis,
-floorplan, placement, scan chains and outline are release 1.0's.
+floorplan, placement, scan chains and outline are release 1.0's. Release 1.2 is changed from it by
+an ECO, and `make` still rebuilds release 1.1's database as it was (signoff-4 rebuilt it to the
+same DEF).
 
 The hand-off views are built from signoff-3's database: the routed GDS, the abstract LEF, the
 routed netlist, the SPEF, a standalone SDC for each of func, bist, shift and capture, a timing
@@ -238,6 +261,7 @@ to `make signoff`, to keep CI near 20 minutes.
 | `make revb` | revision B's ECO stage on a copy of release 1.1's finished database, to GDS, with the timing of the start and the result in each mode at SS and FF |
 | `make revb-checks` | the own checks on revision B's layout, from its build folder, its patched copy and its IDCODE |
 | `make check-chain-order` | revision B's chain order against release 1.1's |
+| `make revb-picture` | revision B's ECO drawn on its routed layout, in runs/revb.png |
 | `make revb-bench-on-release` | revision B's bench on release 1.1's netlists through sign-off's gatesim check, which must fail there |
 
 The own checks cover what `signoff` does not measure. Each was seen to fail on a bad input
