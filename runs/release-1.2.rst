@@ -5,7 +5,7 @@ Release 1.2 is revision B: the layout of signoff-4's closing pass, a functional 
 1.1's routed database. Its design (the patched copy of the sources), constraints, flow and both
 sign-off configurations are those of 07c6a28, the commit that the closing pass's build ran from
 with the build folder empty. The pending list is empty. The commits after 07c6a28 touch run
-records, documents, the ECO picture and its generator only.
+records, documents, the ECO picture, its generator and its make target only.
 
 ``signoff run --release`` ran once on each configuration of that build after the closing pass,
 side by side with 8 threads each and their own output folders, with the locked set beside the
