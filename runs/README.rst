@@ -85,6 +85,16 @@ Runs
      -
      -
      - release-1.2
+   * - ci15 (.ci/run, clean clone, empty HOME)
+     - 4477770
+     - 11 passed, 0 failed, 11 min 12 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - README
    * - ci14 (.ci/run, clean clone, empty HOME)
      - 07c6a28
      - 11 passed, 0 failed, 13 min 12 s, beside signoff-4's closing pass

@@ -100,7 +100,8 @@ Closed:
   check on both layouts, chain order unchanged; `signoff run --release` passes on both
   (runs/release-1.2).
 - CI runs revision B's lock, design and bench on the patched copy too: 11 passed, 0 failed in
-  13 min 12 s from a clean clone of 07c6a28 (ci14), beside signoff-4's closing pass.
+  11 min 12 s from a clean clone of 4477770 (ci15), and in 13 min 12 s from 07c6a28 (ci14),
+  beside signoff-4's closing pass.
 
 Open:
 
