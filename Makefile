@@ -4,7 +4,7 @@ SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: revb revb-picture revb-timing revb-checks check-chain-order revb-bench-on-release revb-src revb-synth clock-tree eco routed_timing views check-views unit-picture pin-map check-x-rtl check-x check-scan-final check-scan-shift check-vectors chain-table check-clocks check-final power-sources check-power-sources signoff checks synth floorplan pdn ir_estimate scan place cts route route_timing finish timing check-floorplan check-scan early ci picture clean FORCE
+.PHONY: grade-description unit-paths revb revb-picture revb-timing revb-checks check-chain-order revb-bench-on-release revb-src revb-synth clock-tree eco routed_timing views check-views unit-picture pin-map check-x-rtl check-x check-scan-final check-scan-shift check-vectors chain-table check-clocks check-final power-sources check-power-sources signoff checks synth floorplan pdn ir_estimate scan place cts route route_timing finish timing check-floorplan check-scan early ci picture clean FORCE
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR = /tmp
@@ -16,10 +16,43 @@ REVB = build/revb
 REPORTS = $(BUILD)/reports
 LOGS = $(BUILD)/logs
 STAMPS = $(BUILD)/stamps
-export BUILD REPORTS
+SDC_DIR = constraints
+SDC_FILES = $(wildcard $(SDC_DIR)/*.sdc)
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+LIMITS = signoff/$(DESIGN).limits.toml
+FLOORPLAN_CONFIG = flow/config.mk
+ECO_DELAY_CELLS = 0
+BIST_PERIOD_PS = 909
+TCK_LINES = 24
+CHECK_DIR = build
+XCHECK = tests/xcheck/run.py
+IDCODE = 0x15352001
+
+# SPEED GRADE
+# A speed grade is revision B hardened again at another clk_smp period. Its settings file names
+# its build folder, design description, constraints and every setting that differs from release
+# 1.1's, and is read here when GRADE is set.
+ifdef GRADE
+include flow/grade_$(GRADE).mk
+
+# The grade's mode constraints are release 1.1's with its period and budgets, and its design
+# description is revision B's with clk_smp at its period, so that the bench and the power
+# judged from it run at the grade's clock.
+SDC_FILES = $(addprefix $(SDC_DIR)/,$(notdir $(wildcard constraints/*.sdc)))
+
+grade-description: $(DESIGN_JSON) $(SDC_FILES)
+
+$(SDC_FILES) &: $(wildcard constraints/*.sdc) flow/grade_sdc.py flow/grade_$(GRADE).mk
+	python3 flow/grade_sdc.py --source constraints --out $(SDC_DIR) --period-ps $(CLK_SMP_PERIOD_PS) \
+	    --sample-input-ps $(SAMPLE_INPUT_PS) --symbol-output-ps $(SYMBOL_OUTPUT_PS)
+
+$(DESIGN_JSON): flow/grade_$(GRADE).mk flow/grade_design.py FORCE
+	python3 flow/grade_design.py --source $(REVB)/design.json --period-ps $(CLK_SMP_PERIOD_PS) \
+	    --sdc $(SDC_DIR)/func.sdc --out $@
+endif
+export BUILD REPORTS SDC_DIR
 
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
-SDC_FILES = $(wildcard constraints/*.sdc)
 # The sign-off modes; the hand-off views and revision B's stage use them too, so they stand outside
 # the release stage rules.
 MODES = func bist shift capture
@@ -182,6 +215,13 @@ $(REPORTS)/timing_%.txt: $(STAMPS)/timing_% | $(LIBRARIES)
 	MODE=$* $(OPENROAD) -log $(LOGS)/timing_$*.log flow/timing.tcl
 	grep -A4 "^SUMMARY" $@
 
+# The worst setup paths of each unit at SS on the placed database (PATH_COUNT each, default 20).
+unit-paths: $(REPORTS)/unit_paths_func.txt
+
+$(REPORTS)/unit_paths_%.txt: $(BUILD)/placed.odb flow/unit_paths.tcl $(SDC_FILES) | $(LIBRARIES)
+	MODE=$* PATH_COUNT=$(or $(PATH_COUNT),20) $(OPENROAD) -log $(LOGS)/unit_paths_$*.log flow/unit_paths.tcl
+	head -3 $@
+
 # CLOCK TREE
 CTS_SETTINGS = THREADS DONT_USE MACRO_MASTER MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CTS_BUFFER \
     CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_LEAF_FANOUT CTS_CLOCK CTS_SIZES CTS_MAX_SLEW
@@ -298,11 +338,35 @@ $(BUILD)/eco_capture.odb: $(STAMPS)/eco_capture | $(LIBRARIES)
 	MODE=capture IN_DB=eco_shift.odb OUT_DB=eco_capture.odb $(OPENROAD) -log $(LOGS)/eco_capture.log flow/eco.tcl
 	grep -h -E "^(func|bist|shift|capture):? +(before|repaired|threshold|nets)" $(foreach mode,$(MODES),$(LOGS)/eco_$(mode).log)
 
-$(STAMPS)/eco_route: $(BUILD)/eco_capture.odb flow/eco_route.tcl FORCE
+# Where ECO_DELAY_CELLS is 1, revision B's delay cell step follows the swaps in every mode, one
+# mode a session, for the FF hold endpoints that the swaps leave under the margin.
+ifeq ($(ECO_DELAY_CELLS),1)
+ECO_ROUTE_START = delay_capture
+ECO_BEFORE_func = eco_capture
+ECO_BEFORE_bist = delay_func
+ECO_BEFORE_shift = delay_bist
+ECO_BEFORE_capture = delay_shift
+
+define delay_stage
+$(STAMPS)/delay_$(1): $(BUILD)/$(ECO_BEFORE_$(1)).odb $(BUILD)/routed.spef flow/revb_delay.tcl flow/revb_edit.tcl \
+    flow/platform.tcl $(SDC_FILES) FORCE
+	$$(call stamp,$(ECO_SETTINGS) REVB_DELAY_CELL)
+
+$(BUILD)/delay_$(1).odb: $(STAMPS)/delay_$(1) | $(LIBRARIES)
+	MODE=$(1) IN_DB=$(BUILD)/$(ECO_BEFORE_$(1)).odb OUT_DB=$$@ SPEF=$(BUILD)/routed.spef REVB_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    $(OPENROAD) -log $(LOGS)/delay_$(1).log flow/revb_delay.tcl
+	grep -h "revb: $(1): delay cells" $(LOGS)/delay_$(1).log
+endef
+$(foreach mode,$(MODES),$(eval $(call delay_stage,$(mode))))
+else
+ECO_ROUTE_START = eco_capture
+endif
+
+$(STAMPS)/eco_route: $(BUILD)/$(ECO_ROUTE_START).odb flow/eco_route.tcl FORCE
 	$(call stamp,THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER)
 
 $(BUILD)/eco.odb: $(STAMPS)/eco_route | $(LIBRARIES)
-	$(OPENROAD) -log $(LOGS)/eco_route.log flow/eco_route.tcl
+	IN_DB=$(ECO_ROUTE_START).odb $(OPENROAD) -log $(LOGS)/eco_route.log flow/eco_route.tcl
 	python3 checks/eco_wires.py --before $(BUILD)/routed.def --after $(BUILD)/eco.def --rerouted $(REPORTS)/eco_nets.txt
 
 # Timing of the ECO result, and of the routed database for comparison, one mode a session.
@@ -371,7 +435,7 @@ CHECK_VIEWS = $(VIEWS)
 
 check-views: views
 	python3 checks/views.py --def $(BUILD)/final.def --views $(CHECK_VIEWS) --design $(DESIGN) \
-	    --limits signoff/$(DESIGN).limits.toml --corners $(VIEW_CORNERS) --modes $(MODES) \
+	    --limits $(LIMITS) --corners $(VIEW_CORNERS) --modes $(MODES) \
 	    --reports $(REPORTS) --work $(BUILD)/views_check --jobs $(THREADS)
 
 # POWER SOURCES
@@ -401,12 +465,9 @@ pin-map: $(BUILD)/final.odb
 # The own checks write under CHECK_DIR and run the four-state check from XCHECK, so that
 # revision B's runs of them keep to its own folder and its patched copy.
 LEFS = $(TECH_LEF) $(CELL_LEFS)
-CHECK_DIR = build
-XCHECK = tests/xcheck/run.py
-IDCODE = 0x15352001
 
 check-floorplan: $(BUILD)/placed.odb
-	python3 checks/floorplan.py --config flow/config.mk --def $(BUILD)/placed.def --lef $(LEFS)
+	python3 checks/floorplan.py --config $(FLOORPLAN_CONFIG) --def $(BUILD)/placed.def --lef $(LEFS)
 
 check-scan: $(BUILD)/placed.odb
 	python3 checks/scan.py --def $(BUILD)/placed.def --lef $(CELL_LEFS) --placed
@@ -428,7 +489,8 @@ chain-table: $(VIEWS)/$(DESIGN)_chains.txt
 # Tester vectors for the chain flush and the memory BIST, replayed on the routed netlist.
 # The BIST vectors read the IDCODE first, with the value that the test description gives.
 check-vectors: $(VIEWS)/$(DESIGN)_chains.txt
-	python3 tests/tester/vectors.py --chains $< --idcode $(IDCODE) --out $(CHECK_DIR)/tester/vectors
+	python3 tests/tester/vectors.py --chains $< --idcode $(IDCODE) --bist-period-ps $(BIST_PERIOD_PS) \
+	    --tck-lines $(TCK_LINES) --out $(CHECK_DIR)/tester/vectors
 	python3 tests/tester/replay.py --netlist $(BUILD)/final.v --vectors $(CHECK_DIR)/tester/vectors \
 	    --out $(CHECK_DIR)/tester/replay
 
@@ -440,7 +502,7 @@ check-x: $(BUILD)/final.odb
 	python3 $(XCHECK) --design gates --netlist $(BUILD)/final.v --build $(CHECK_DIR)/xcheck
 
 check-final: $(BUILD)/final.odb
-	python3 checks/floorplan.py --config flow/config.mk --def $(BUILD)/final.def --final --lef $(LEFS)
+	python3 checks/floorplan.py --config $(FLOORPLAN_CONFIG) --def $(BUILD)/final.def --final --lef $(LEFS)
 
 # Clock arrivals at every register, one mode and corner a session.
 CLOCK_REPORTS = $(foreach mode,func bist,$(foreach corner,ss ff,$(REPORTS)/clocks_$(mode)_$(corner).txt))
@@ -463,7 +525,7 @@ clock-tree:
 	@echo "written $(REPORTS)/clock_tree.txt"
 
 early: $(BUILD)/placed.odb
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/placed.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/placed.odb
 
 ci: place early check-floorplan check-scan
 
@@ -632,6 +694,20 @@ check-chain-order:
 	$(REVB_MAKE) $(REVB)/views/$(DESIGN)_chains.txt
 	python3 checks/chain_order.py --before $(CHAIN_ORDER_BEFORE) --after $(CHAIN_ORDER_AFTER)
 
+# THE 1,250 MHZ GRADE
+# Revision B's sources with the grade's design description and constraints, built by the
+# release's stages in its own folder with the settings of flow/grade_1250.mk (make g1250-TARGET,
+# for example g1250-place or g1250-finish). The description and constraints are written first, in
+# a make of their own, because the stage rules read the description's file list.
+G1250 = build/g1250
+G1250_MAKE = $(MAKE) --no-print-directory GRADE=1250
+
+ifndef GRADE
+g1250-%: $(REVB)/design.json
+	$(G1250_MAKE) grade-description
+	$(G1250_MAKE) $*
+endif
+
 # SIGN-OFF
 # signoff judges the layout, and the own checks cover what it does not measure. Every check
 # runs even when an earlier one fails.
@@ -642,27 +718,42 @@ checks:
 	    $(MAKE) --no-print-directory $$target || { echo "FAILED: $$target"; status=1; }; \
 	done; exit $$status
 
-# Release 1.1 and revision B: both sign-off configurations and both layouts' own checks, the four
-# side by side, each with its log in build/, then the chain order comparison, which reads both
-# views folders. SIGNOFF_FLAGS go to release 1.1's sign-off and REVB_SIGNOFF_FLAGS to revision
-# B's, so that one can record its figures while the other is held to its record.
-SIGNOFF_LOGS = build/signoff_$(DESIGN).log build/signoff_$(DESIGN)_revb.log build/checks.log build/revb_checks.log
+# Every level from its sources: release 1.1 to GDS with revision B's ECO after it, and the 1,250
+# MHz grade to GDS beside them, each at its own pinned thread count. Then the three sign-off
+# configurations and the three layouts' own checks side by side, each with its log in build/,
+# and the chain order comparison, which reads release 1.1's and revision B's views folders.
+# SIGNOFF_FLAGS, REVB_SIGNOFF_FLAGS and G1250_SIGNOFF_FLAGS go to each configuration's sign-off,
+# so that one can record its figures while the others are held to their records.
+SIGNOFF_JOBS = 4
+BUILD_LOGS = build/build_$(DESIGN).log build/build_$(DESIGN)_1250.log
+SIGNOFF_LOGS = build/signoff_$(DESIGN).log build/signoff_$(DESIGN)_revb.log build/signoff_$(DESIGN)_1250.log \
+    build/checks.log build/revb_checks.log build/g1250_checks.log
 
-signoff: $(BUILD)/final.gds revb
+signoff:
+	@mkdir -p build
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) \
+	{ $(MAKE) --no-print-directory $(BUILD)/final.gds && $(MAKE) --no-print-directory revb; } \
+	    > build/build_$(DESIGN).log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory g1250-finish > build/build_$(DESIGN)_1250.log 2>&1 & second=$$!; \
+	for job in $$first $$second; do wait $$job || status=1; done; \
+	for log in $(BUILD_LOGS); do echo "=== $$log"; tail -30 $$log; done; \
+	[ $$status = 0 ] || exit 1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) \
 	    > build/signoff_$(DESIGN).log 2>&1 & first=$$!; \
-	signoff run signoff/$(DESIGN)_revb.toml -j $(THREADS) --out build/signoff/$(DESIGN)_revb $(REVB_SIGNOFF_FLAGS) \
+	signoff run signoff/$(DESIGN)_revb.toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN)_revb $(REVB_SIGNOFF_FLAGS) \
 	    > build/signoff_$(DESIGN)_revb.log 2>&1 & second=$$!; \
-	$(MAKE) --no-print-directory checks > build/checks.log 2>&1 & third=$$!; \
-	$(MAKE) --no-print-directory revb-checks > build/revb_checks.log 2>&1 & fourth=$$!; \
-	for job in $$first $$second $$third $$fourth; do wait $$job || status=1; done; \
+	signoff run signoff/$(DESIGN)_1250.toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN)_1250 $(G1250_SIGNOFF_FLAGS) \
+	    > build/signoff_$(DESIGN)_1250.log 2>&1 & third=$$!; \
+	$(MAKE) --no-print-directory checks > build/checks.log 2>&1 & fourth=$$!; \
+	$(MAKE) --no-print-directory revb-checks > build/revb_checks.log 2>&1 & fifth=$$!; \
+	$(MAKE) --no-print-directory g1250-checks > build/g1250_checks.log 2>&1 & sixth=$$!; \
+	for job in $$first $$second $$third $$fourth $$fifth $$sixth; do wait $$job || status=1; done; \
 	for log in $(SIGNOFF_LOGS); do echo "=== $$log"; cat $$log; done; \
 	$(MAKE) --no-print-directory check-chain-order || { echo "FAILED: check-chain-order"; status=1; }; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD) $(REVB)
+	rm -rf $(BUILD) $(REVB) $(G1250)
 
 # Revision B's ECO drawn on its routed layout: added cone and delay cells, the removed gates' place
 # in release 1.1, and the nets the stage routed or the router reworked.

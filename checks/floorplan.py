@@ -111,7 +111,8 @@ def layer_number(name):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", nargs="+", required=True,
+                        help="settings files, a later one overriding an earlier")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--final", action="store_true",
@@ -125,7 +126,9 @@ def main():
         print(f"{'PASS' if passed else 'FAIL'}  {name}: {detail}")
 
     try:
-        settings = read_settings(args.config)
+        settings = {}
+        for path in args.config:
+            settings.update(read_settings(path))
         sizes = read_sizes(args.lef)
         design = read_def(args.def_path)
         number = lambda key: float(settings[key])

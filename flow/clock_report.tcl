@@ -35,7 +35,7 @@ if {$parasitics eq "extracted"} {
 # CONSTRAINTS
 # The port budgets in the SDC reference the mean register arrival, which needs the tree flagged.
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $::env(SDC_DIR)/$mode.sdc
 set_propagated_clock [all_clocks]
 # The BIST select held by the bist SDC fixes clock gate enables, and OpenSTA then drops the rising
 # edge through a gate held open. The tree is the one of func, so the select is freed here and the

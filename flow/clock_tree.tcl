@@ -32,7 +32,7 @@ if {$parasitics eq "extracted"} {
 }
 
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(SDC_DIR)/func.sdc
 set_propagated_clock [all_clocks]
 
 # TABLE

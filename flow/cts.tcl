@@ -1,7 +1,7 @@
 read_db $::env(BUILD)/placed.odb
 source flow/platform.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_sdc constraints/func.sdc
+read_sdc $::env(SDC_DIR)/func.sdc
 
 if {![info exists ::env(CTS_BUFFER)]} {
     set ::env(CTS_BUFFER) BUFx12_ASAP7_75t_$::env(FIRST_VT)

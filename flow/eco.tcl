@@ -32,10 +32,10 @@ if {![info exists ::env(OUT_DB)]} {
 # CONSTRAINTS
 # As in the repair after the tree, the SDC is read again with the tree flagged, so that the
 # port budgets count from the propagated register arrivals.
-read_sdc constraints/$mode.sdc
+read_sdc $::env(SDC_DIR)/$mode.sdc
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $::env(SDC_DIR)/$mode.sdc
 set_propagated_clock [all_clocks]
 
 proc summary {label} {

@@ -1,4 +1,4 @@
-read_db $::env(BUILD)/eco_capture.odb
+read_db $::env(BUILD)/$::env(IN_DB)
 source flow/platform.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]

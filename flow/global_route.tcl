@@ -1,7 +1,7 @@
 read_db $::env(BUILD)/cts.odb
 source flow/platform.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_sdc constraints/func.sdc
+read_sdc $::env(SDC_DIR)/func.sdc
 
 # LAYERS
 # M8 and M9 carry only the power grid, so signals stop at M7.
@@ -22,7 +22,7 @@ report_wire_length -global_route -summary
 
 # PARASITICS
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(SDC_DIR)/func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 

@@ -1,7 +1,7 @@
 read_db $::env(BUILD)/pdn.odb
 source flow/platform.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_sdc constraints/func.sdc
+read_sdc $::env(SDC_DIR)/func.sdc
 
 # The platform leaves M8 and M9 without resistance, which stops the solver (PSM-0021). They get
 # the sign-off value, 0.4 ohm per square at their 40 nm width.

@@ -1,7 +1,7 @@
 read_db $::env(BUILD)/scan.odb
 source flow/platform.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_sdc constraints/func.sdc
+read_sdc $::env(SDC_DIR)/func.sdc
 
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

@@ -18,10 +18,10 @@ read_spef -corner ff $::env(SPEF)
 # CONSTRAINTS
 # As in the release's repair stages, the SDC is read again with the tree flagged, so that the
 # port budgets count from the propagated register arrivals.
-read_sdc constraints/$mode.sdc
+read_sdc $::env(SDC_DIR)/$mode.sdc
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $::env(SDC_DIR)/$mode.sdc
 set_propagated_clock [all_clocks]
 
 set margin $::env(REVB_HOLD_MARGIN)

@@ -117,6 +117,9 @@ proc free_room {freed} {
         set box [$inst getBBox]
         dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
     }
+    if {![dict size $rows]} {
+        set rows [empty_sites]
+    }
     foreach box $freed {
         lassign $box x0 y0 x1
         dict lappend rows $y0 [list $x0 $x1 ""]
@@ -141,6 +144,49 @@ proc free_room {freed} {
         dict set runs $y $list
     }
     return $runs
+}
+
+# A database without fill, as before the finish stage, has its room in the stretches of each row
+# that no cell or placement blockage covers.
+proc empty_sites {} {
+    global block
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[$inst isPlaced]} {
+            lappend boxes [$inst getBBox]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        lappend boxes [$blockage getBBox]
+    }
+    set first [[lindex [$block getRows] 0] getBBox]
+    set bottom [$first yMin]
+    set height [expr {[$first yMax] - [$first yMin]}]
+    set covered [dict create]
+    foreach box $boxes {
+        for {set y [expr {$bottom + max(0, ([$box yMin] - $bottom) / $height) * $height}]} {$y < [$box yMax]} \
+                {incr y $height} {
+            dict lappend covered $y [list [$box xMin] [$box xMax]]
+        }
+    }
+    set rows [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y [$box yMin]
+        set x [$box xMin]
+        set pieces [expr {[dict exists $covered $y] ? [dict get $covered $y] : {}}]
+        foreach piece [lsort -integer -index 0 $pieces] {
+            lassign $piece x0 x1
+            if {$x0 > $x} {
+                dict lappend rows $y [list $x $x0 ""]
+            }
+            set x [expr {max($x, $x1)}]
+        }
+        if {[$box xMax] > $x} {
+            dict lappend rows $y [list $x [$box xMax] ""]
+        }
+    }
+    return $rows
 }
 
 proc place_new {new_insts {freed {}}} {

@@ -20,7 +20,7 @@ read_spef $spef_file
 file delete $spef_file
 
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $::env(SDC_DIR)/$mode.sdc
 set_propagated_clock [all_clocks]
 
 set report [open $report_file w]

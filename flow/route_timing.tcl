@@ -12,7 +12,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 set mode $::env(MODE)
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $::env(SDC_DIR)/$mode.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 

@@ -2,7 +2,7 @@ set_thread_count $::env(THREADS)
 read_db $::env(BUILD)/global_placed.odb
 source flow/platform.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_sdc constraints/func.sdc
+read_sdc $::env(SDC_DIR)/func.sdc
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -3,7 +3,7 @@ source flow/platform.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set mode $::env(MODE)
-read_sdc constraints/$mode.sdc
+read_sdc $::env(SDC_DIR)/$mode.sdc
 estimate_parasitics -placement
 
 set report_file $::env(REPORTS)/timing_$mode.txt

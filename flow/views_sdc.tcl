@@ -17,7 +17,7 @@ read_spef $views/$design.spef
 
 # SOURCE CONSTRAINTS
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $::env(SDC_DIR)/$mode.sdc
 
 # FLATTEN
 # The mode's files are inlined in the order they are sourced, comments and all, so every
@@ -60,8 +60,8 @@ proc inline {path} {
 }
 
 set sdc_file [open $views/${design}_$mode.sdc w]
-puts $sdc_file "# Written by flow/views_sdc.tcl from constraints/$mode.sdc on the routed database."
-puts -nonewline $sdc_file [inline constraints/$mode.sdc]
+puts $sdc_file "# Written by flow/views_sdc.tcl from $::env(SDC_DIR)/$mode.sdc on the routed database."
+puts -nonewline $sdc_file [inline $::env(SDC_DIR)/$mode.sdc]
 puts $sdc_file "\n# PROPAGATED CLOCKS\n# The block is routed, so its clocks are timed through the built tree."
 puts $sdc_file "set_propagated_clock \[all_clocks\]"
 close $sdc_file

@@ -1,4 +1,4 @@
-include = ["signoff/sorrento_str.limits.toml", "signoff/power_sources.toml", "signoff/sorrento_str_common.toml"]
+include = ["signoff/sorrento_str.limits.toml", "signoff/power_sources.toml", "signoff/sorrento_str_common.toml", "signoff/sorrento_str_modes.toml"]
 design = "design.json"
 
 [vars]

@@ -1,26 +1,9 @@
-# Settings that release 1.1 (sorrento_str) and revision B (sorrento_str_revb) share: the macro,
-# the modes, test insertion, crossings, structure and synthesis. Each configuration names its own
-# limits file, design description and files.
+# Settings that release 1.1 (sorrento_str), revision B (sorrento_str_revb) and the 1,250 MHz grade
+# (sorrento_str_1250) share: the macro, test insertion, crossings, structure and synthesis. Each
+# configuration names its own limits file, modes, design description and files.
 
 [[macro]]
 name = "fakeram7_64x21"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/bist.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
 
 # TEST INSERTION
 [[inserted]]

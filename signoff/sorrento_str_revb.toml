@@ -1,7 +1,7 @@
 # Revision B: a functional ECO on release 1.1's finished database. The IDCODE version field is 2
 # and the APB ID register reads 0x53545232; hold at FF is raised to at least 5 ps. The design is
 # the copy of the sources with the patches of eco/ applied, made by 'make revb-src'.
-include = ["signoff/sorrento_str_revb.limits.toml", "signoff/power_sources.toml", "signoff/sorrento_str_common.toml"]
+include = ["signoff/sorrento_str_revb.limits.toml", "signoff/power_sources.toml", "signoff/sorrento_str_common.toml", "signoff/sorrento_str_modes.toml"]
 design = "build/revb/design.json"
 
 # The netlists can be pointed at release 1.1's (-D synth=build/flow/synth.v -D layout=build/flow/final),
