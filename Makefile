@@ -225,8 +225,8 @@ $(REPORTS)/unit_paths_%.txt: $(BUILD)/placed.odb flow/unit_paths.tcl $(SDC_FILES
 # CLOCK TREE
 CTS_SETTINGS = THREADS DONT_USE MACRO_MASTER MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CTS_BUFFER \
     CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_LEAF_FANOUT CTS_CLOCK CTS_SIZES CTS_MAX_SLEW
-CTS_REPAIR_SETTINGS = THREADS DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER HOLD_MARGIN
-export CTS_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_LEAF_FANOUT CTS_CLOCK CTS_SIZES CTS_MAX_SLEW HOLD_MARGIN
+CTS_REPAIR_SETTINGS = THREADS DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER HOLD_MARGIN CTS_SETUP_MARGIN
+export CTS_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_LEAF_FANOUT CTS_CLOCK CTS_SIZES CTS_MAX_SLEW HOLD_MARGIN CTS_SETUP_MARGIN
 
 cts: $(BUILD)/cts.odb $(REPORTS)/cts_clocks.txt
 
@@ -367,7 +367,8 @@ $(STAMPS)/eco_route: $(BUILD)/$(ECO_ROUTE_START).odb flow/eco_route.tcl FORCE
 
 $(BUILD)/eco.odb: $(STAMPS)/eco_route | $(LIBRARIES)
 	IN_DB=$(ECO_ROUTE_START).odb $(OPENROAD) -log $(LOGS)/eco_route.log flow/eco_route.tcl
-	python3 checks/eco_wires.py --before $(BUILD)/routed.def --after $(BUILD)/eco.def --rerouted $(REPORTS)/eco_nets.txt
+	python3 checks/eco_wires.py --before $(BUILD)/routed.def --after $(BUILD)/eco.def --rerouted $(REPORTS)/eco_nets.txt \
+	    $(if $(filter 1,$(ECO_DELAY_CELLS)),--reworked $(REPORTS)/eco_reworked_nets.txt)
 
 # Timing of the ECO result, and of the routed database for comparison, one mode a session.
 $(REPORTS)/eco_timing_%.txt: $(BUILD)/eco.odb flow/eco.tcl $(SDC_FILES) | $(LIBRARIES)

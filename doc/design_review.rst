@@ -179,3 +179,55 @@ the freeze.
        accumulator).
      - run cov2 (no accumulator branch left uncovered); lower_unused assertion in every bench
        run; model test of the bound over the accepted rate range
+
+Speed grade 1,250 MHz
+---------------------
+
+The plan for the 1,250 MHz grade (revision B hardened again with clk_smp at 800 ps) was reviewed
+before its build. Its four findings and the runs that cover them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G-1
+     - serious
+     - The tester vectors run March C- at 909 ps with 24 clk_smp lines a tck period, so the
+       grade's SRAM and wrapper paths would never run at 800 ps. At 800 ps with 24 lines, tck
+       becomes 19.2 ns (52 MHz), above the interface's 50 MHz and the 20 ns that the bist mode
+       times.
+     - The grade's vectors run the BIST at 800 ps with 26 lines (20.8 ns), and the test
+       description gives each grade's BIST period. The vector generator refuses a tck period
+       under 20 ns.
+     - tester vectors replayed on the grade's routed netlist (check-vectors)
+   * - G-2
+     - medium
+     - Revision B's design description gives clk_smp at 0.909 ns, which the bench takes as its
+       period, so the workload would run 13.6% slow against the grade's constraints, and the
+       power check, and the drop judged at that power, would fail.
+     - The grade has its own design description, revision B's with clk_smp at 0.8 ns, written by
+       make into its build folder.
+     - sign-off's power and ir groups on the grade
+   * - G-3
+     - medium
+     - Scaling the bus budgets to the 1.1 GHz split of the cycle (361 and 321 ps) assumes that
+       the part outside the block shrinks. With it at 410 ps the chip path is 410 + 439 = 849 ps
+       against 800.
+     - The budgets stay 410 and 365 ps, as settings of the grade, and margins are quoted from
+       sign-off timing, not from the read-back of the views (no derates, no port driver).
+     - sign-off's port budgets on the grade
+   * - G-4
+     - medium
+     - The release's ECO stage repairs hold by threshold swaps with a 3 ps aim and ended at
+       +1.6 ps; revision B needed an 8 ps aim and 36 delay cells for +6.2 ps. An SLVT scan
+       flop's clock-to-output at FF is 28.4 ps against 39.5 ps in RVT, so SLVT would shorten
+       the fast paths further.
+     - The grade's goal holds hold_slack_ns at 0.005 or more, its post-route stage adds
+       revision B's delay-cell step after the swaps with an 8 ps aim, and no flop or latch is
+       SLVT.
+     - sign-off's hold at FF in every mode on the grade

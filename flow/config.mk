@@ -104,6 +104,8 @@ CTS_CLOCK = clk_smp
 CTS_SIZES = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 CTS_MAX_SLEW = 40
 HOLD_MARGIN = 5
+# ps of SS setup slack that the repair after the tree aims for
+CTS_SETUP_MARGIN = 0
 
 # ROUTING
 # Global-route derating, heaviest where M1 pin access crowds M2 and M3.

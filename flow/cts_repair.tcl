@@ -32,7 +32,12 @@ if {$mode ne "func"} {
 # links, the scan ports and the crossings, which are synchronous at the tester's 10 ns.
 set cells_before [llength [get_cells *]]
 if {$mode eq "func"} {
-    repair_timing -setup
+    # A margin makes up for the global route's parasitics, which placement does not see.
+    if {$::env(CTS_SETUP_MARGIN) > 0} {
+        repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+    } else {
+        repair_timing -setup
+    }
 }
 set cells_setup [llength [get_cells *]]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -30,6 +30,11 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DHL* DLL* DFF*_ASAP7_
 ABC_DELAY_PS = 720
 SYNTH_DONT_USE = SDF* *_ASAP7_75t_SL
 
+# CLOCK TREE
+# The squarer's sums lost 34 ps from the tree stage's placement estimate to the global route
+# (grade-place-1), so the repair after the tree aims 40 ps above the limit.
+CTS_SETUP_MARGIN = 40
+
 # ECO
 # Hold at FF is aimed at 8 ps, and pins that no threshold swap slows enough get revision B's
 # delay cell.

@@ -398,6 +398,36 @@ Runs
      -
      -
      - mutants-2
+   * - grade-place-1 (1,250 MHz grade, make g1250-place g1250-unit-paths g1250-timing)
+     - 80ff32d
+     - placement, worst 20 paths of each unit at SS
+     - +12.4 ps
+     - 0
+     - -12.7 ps (ideal clocks)
+     - not routed
+     - not run
+     - 54.2% of the core, 45,994 cells, 0% SLVT
+     - grade-place-1
+   * - grade-route-1 (make g1250-route_timing)
+     - 80ff32d
+     - global route
+     - -31.8 ps (31 squarer endpoints)
+     - -514.6 ps
+     - +2.5 ps
+     - 0 on every layer
+     - not run
+     - 1,786 hold cells
+     - grade-route-1
+   * - grade-route-2 (make g1250-route_timing, 40 ps setup margin after the tree)
+     - working tree after 80ff32d
+     - global route
+     - +2.5 ps
+     - 0
+     - +2.5 ps
+     - 0 on every layer
+     - not run
+     - 152 cells resized (137 by threshold), 1,786 hold cells
+     - grade-route-2
 
 The layout picture (final.png) and the unit picture (units.png) are made by ``make picture`` and
 ``make unit-picture`` from the routed DEF of signoff-3. placed.png is the placed DEF of place-1.

@@ -2,7 +2,7 @@
 ============================================
 
 grade-place-1 is ``make g1250-place g1250-unit-paths g1250-timing`` on the working tree that
-became commit 36b3f2f, from an empty grade folder, at the grade's 7 threads. It synthesizes
+became commit 80ff32d, from an empty grade folder, at the grade's 7 threads. It synthesizes
 revision B's patched copy with the grade's settings, places it with scan flops, clock gates,
 lockup latches, 5% OCV and the 27 ps and 8 ps uncertainties, and reports the 20 worst setup
 endpoints of each unit at SS with ideal clocks and placement parasitics

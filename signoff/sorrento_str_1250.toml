@@ -30,7 +30,16 @@ name = "capture"
 sdc = ["build/g1250/constraints/capture.sdc"]
 
 # GRADE TARGETS
-# Hold at FF at least 5 ps, as in revision B.
+# Hold at FF at least 5 ps, as in revision B, and clk_smp insertion at most 350 ps and skew
+# within 80 ps. The own clock check holds the last two at every flop and SRAM in func and bist.
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.005
+
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.35
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.08
