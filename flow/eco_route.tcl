@@ -1,5 +1,6 @@
 read_db $::env(BUILD)/$::env(IN_DB)
 source flow/platform.tcl
+source flow/route_retry.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
@@ -19,15 +20,13 @@ foreach net [$block getNets] {
     }
     lappend routes [$net getName]
 }
-set list_file [open $::env(REPORTS)/eco_nets.txt w]
-puts $list_file [join [lsort $routes] \n]
-close $list_file
 puts "nets to route: [llength $routes]"
 
 # DETAILED ROUTE
-if {[llength $routes]} {
-    detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -verbose 1
-}
+set routes [route_with_retries $routes $::env(REPORTS)/eco_drc eco:]
+set list_file [open $::env(REPORTS)/eco_nets.txt w]
+puts $list_file [join [lsort -unique $routes] \n]
+close $list_file
 
 # CHECKS
 if {![design_is_routed]} {

@@ -7,6 +7,7 @@ read_db $::env(IN_DB)
 source flow/platform.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/revb_edit.tcl
+source flow/route_retry.tcl
 set block [ord::get_db_block]
 routing_setup
 
@@ -28,34 +29,7 @@ set routes [unrouted]
 note "nets to route: [llength $routes]"
 
 # DETAILED ROUTE
-set attempt 0
-while {[llength $routes]} {
-    incr attempt
-    if {![catch {detailed_route -output_drc $::env(REPORTS)/revb_drc_$attempt.rpt -verbose 1} message]} break
-    if {$attempt >= 3 || ![regexp {DRT-1231} $message]} {
-        error "revb: detailed route stopped: $message"
-    }
-    set names {}
-    foreach {- inst_name} [regexp -all -inline {No access point for ([^/ ]+)/} $message] {
-        lappend names $inst_name
-    }
-    foreach {- inst_name} [regexp -all -inline {([^ ]+) does not have valid access points} $message] {
-        lappend names $inst_name
-    }
-    if {![llength $names]} {
-        error "revb: DRT-1231 names no cell: $message"
-    }
-    foreach inst_name [lsort -unique $names] {
-        set inst [must [$block findInst $inst_name] "cell $inst_name"]
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-            odb::dbWire_destroy [$net getWire]
-            lappend routes [$net getName]
-            note "net rerouted [$net getName], on $inst_name whose pin had no access point"
-        }
-    }
-}
+set routes [route_with_retries $routes $::env(REPORTS)/revb_drc revb:]
 if {![design_is_routed]} {
     error "revb: unrouted nets remain after the route"
 }

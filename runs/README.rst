@@ -419,7 +419,7 @@ Runs
      - 1,786 hold cells
      - grade-route-1
    * - grade-route-2 (make g1250-route_timing, 40 ps setup margin after the tree)
-     - working tree after 80ff32d
+     - 25ede21
      - global route
      - +2.5 ps
      - 0

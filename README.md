@@ -231,13 +231,20 @@ coefficient table with their generators, runs the BIST harness against a stuck b
 four-state reset check on the RTL, the sign-off tool's lock, design, bench, coverage and mutant
 checks (in the background, beside the flow), the flow through placement with the scan stitch,
 the early sign-off on the placed database, the floorplan check and the scan chain check, then
-makes revision B's patched copy of the sources and runs the sign-off tool's lock, design and
-bench checks on it, and prints `N passed, N failed`. Revision B's coverage and mutants are left
-to `make signoff`, to keep CI near 20 minutes.
+runs the sign-off tool's lock, design and bench checks on revision B's patched copy of the
+sources, takes the 1,250 MHz grade through placement beside the release's flow and runs its lock
+and design checks, its early sign-off on its placed database and its floorplan and scan chain
+checks, and prints `N passed, N failed`. Revision B's coverage and mutants and the grade's bench,
+coverage and mutants are left to `make signoff`, to keep CI near 20 minutes. The grade's early
+sign-off runs on its placed database, not on its synthesized netlist: on the netlist (and on the
+database before the stitch) the early run fails the exception `set_false_path -setup -from
+[get_ports {scan_in[*]}]` as matching no path, because the scan inputs drive nothing before the
+chains are stitched, although the tool's help says it leaves that question out while chains are
+unstitched.
 
 | command | what it does |
 |---|---|
-| `make signoff` | the whole flow to GDS and revision B's ECO stage, `signoff run` with every group on both configurations and the own checks on both layouts, side by side, then the chain order comparison |
+| `make signoff` | release 1.1 to GDS with revision B's ECO stage after it, and the 1,250 MHz grade to GDS beside them; then `signoff run` with every group on the three configurations and the own checks on the three layouts, side by side, and the chain order comparison |
 | `make place` | synthesis, floorplan, power grid, scan flop swap, placement and scan stitch |
 | `make cts` | clock trees and their balance, setup and hold repair in func and hold repair in shift and capture, then the clock check at placement parasitics, which stops the flow on a miss |
 | `make clock-tree` | the tree view of clk_smp with arrivals at every buffer, leaf and register (DB, CORNER and PARASITICS select the database, corner and parasitics) |
@@ -263,6 +270,8 @@ to `make signoff`, to keep CI near 20 minutes.
 | `make revb-checks` | the own checks on revision B's layout, from its build folder, its patched copy and its IDCODE |
 | `make check-chain-order` | revision B's chain order against release 1.1's |
 | `make revb-picture` | revision B's ECO drawn on its routed layout, in runs/revb.png |
+| `make g1250-TARGET` | any stage or check above for the 1,250 MHz grade, in build/g1250 with the settings of flow/grade_1250.mk (for example `make g1250-place`, `make g1250-finish`, `make g1250-checks`) |
+| `make unit-paths` | the 20 worst setup paths of each unit at SS on the placed database |
 | `make revb-bench-on-release` | revision B's bench on release 1.1's netlists through sign-off's gatesim check, which must fail there |
 
 The own checks cover what `signoff` does not measure. Each was seen to fail on a bad input
