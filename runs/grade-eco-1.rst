@@ -1,0 +1,50 @@
+1,250 MHz grade's ECO stage (grade-eco-1)
+=========================================
+
+grade-eco-1 is ``make g1250-finish`` on grade-route-2's global route (commit 25ede21, 7 threads):
+detailed route, extraction, threshold swaps with an 8 ps aim in each mode, revision B's delay
+cells where the swaps fall short, the ECO route, fill and GDS.
+
+Route and repair
+----------------
+
+The detailed route ended with 0 violations after the fourth pass (547, 131, 10, 0). On its
+extracted parasitics:
+
+.. code-block:: text
+
+   func    before   ss  setup WNS     44.5 ps  failing 0  at u_squarer.g_lane[0].high_sum[8]_reg/D
+   func    before   ff  hold  WNS      1.6 ps  failing 0  at u_sample_in.word_data[49]_reg/D
+   func: threshold swaps 290, refused for setup 0, ff hold endpoints still under 8 ps: 9
+   func    repaired ss  setup WNS     26.7 ps  failing 0  at u_squarer.g_lane[1].cross_sum[9]_reg/D
+   bist: threshold swaps 2, refused for setup 0, ff hold endpoints still under 8 ps: 10
+   revb: func: delay cells 9, refused 0, nets rerouted 18, ff hold endpoints still under 8 ps: 0
+   revb: bist: delay cells 3, refused 0, nets rerouted 6, ff hold endpoints still under 8 ps: 0
+   revb: capture: delay cells 1, refused 0, nets rerouted 2, ff hold endpoints still under 8 ps: 0
+
+The delay cells (BUFx2_ASAP7_75t_R) went before eleven sample input flops of u_sample_in and one
+SE pin of the interpolator, each placed within 0.6 um of its target in the rows' empty stretches,
+since the grade's database has no fill before the finish stage.
+
+ECO route: first stop
+---------------------
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [ERROR DRT-1231] Pin u_buffer.g_lane\[0\].g_bank\[0\].u_sram.macro_wdata\[19\]_reg/SI does not have access point
+   Error: eco_route.tcl, 30 DRT-1231
+
+The release's ECO route had never routed a new cell, and ran ``detailed_route`` once. The flop
+named was not edited. Revision B's route already took the wires off such a cell's nets and routed
+again, so that step moved into flow/route_retry.tcl, which both routes now source (38a3a2e).
+
+ECO route: second stop, before any routing
+------------------------------------------
+
+A test of the retry on the message showed that the error returned by ``detailed_route`` holds
+only ``DRT-1231``, so the pattern that revision B's route matched against it could never name a
+cell; revision B's route never met the error. The retry now keeps the router's messages with
+``utl::teeStringBegin`` and ``utl::teeStringEnd`` and reads the pin from them. Reading the
+session's log was tried first and dropped, because the log file is written in blocks and stood
+16 minutes behind the router. The stage then ran again from the ECO route (grade-final-1).
