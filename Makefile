@@ -27,6 +27,7 @@ TCK_LINES = 24
 CHECK_DIR = build
 XCHECK = tests/xcheck/run.py
 IDCODE = 0x15352001
+PICTURE = runs/final.png
 
 # SPEED GRADE
 # A speed grade is revision B hardened again at another clk_smp period. Its settings file names
@@ -452,7 +453,7 @@ check-power-sources: $(BUILD)/pdn.odb
 # PICTURE
 # The layout picture in runs/ is made here from the routed DEF: M3 to M5 and the macros.
 picture: $(BUILD)/final.odb
-	klayout -zz -rd def_file=$(BUILD)/final.def -rd png_file=runs/final.png -r flow/picture.py
+	klayout -zz -rd def_file=$(BUILD)/final.def -rd png_file=$(PICTURE) -r flow/picture.py
 
 # Placed cells coloured by top-level unit, with the macros outlined.
 unit-picture: $(BUILD)/final.odb

@@ -306,3 +306,22 @@ tape-out, which changes the netlist and needs the flow and sign-off run again. A
 then report the same code, and the chip's boundary-scan description tells them apart by their
 place in the chain. The slice has no boundary register, so EXTEST and
 SAMPLE/PRELOAD select the bypass register and the pad ring provides the boundary scan.
+
+The 1,250 MHz grade
+-------------------
+
+The 1,250 MHz grade (sorrento_str_1250) is revision B hardened again with clk_smp at 800 ps. It
+takes the same place in the chip as the other releases: the same outline, pins and pin order,
+bump alignment and supply straps, and the same IDCODE (0x25352001) and APB ``ID``
+(0x53545232), since its function is revision B's. Its views are built into build/g1250/views by
+``make g1250-check-views``, the same set as the other releases'.
+
+The port budgets are those of the 1.1 GHz releases, because the channelizer's launch and the
+chip's wires to the pins do not shrink with the period. The chip therefore keeps 410 ps outside
+the slice on the sample inputs and 365 ps on the symbol outputs, counted from the mean clk_smp
+arrival at the slice's registers, and the slice takes the rest of the 800 ps. APB, TAP and scan
+keep 2.5 ns, 8 ns and 5 ns. Margins at the ports are quoted from the grade's sign-off timing, not
+from the read-back of its timing models, which has no derates and no port driver.
+
+The tester runs the grade's memory BIST at 800 ps with 26 clk_smp lines a tck period (tck at
+20.8 ns, 48 MHz), as the Sorrento-STR test description gives.

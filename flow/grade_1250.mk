@@ -48,3 +48,6 @@ CHECK_DIR = $(BUILD)/checks
 FLOORPLAN_CONFIG = flow/config.mk flow/grade_1250.mk
 BIST_PERIOD_PS = 800
 TCK_LINES = 26
+
+# PICTURE
+PICTURE = runs/g1250.png

@@ -21,14 +21,19 @@ proc route_with_retries {routes report_prefix log_prefix} {
         foreach pattern {{No access point for ([^/ ]+)/} {([^ ]+) does not have valid access points}
                 {Pin ([^ ]+)/[^/ ]+ does not have access point}} {
             foreach {- inst_name} [regexp -all -inline $pattern $message] {
-                lappend names [string map {\\ {}} $inst_name]
+                lappend names $inst_name
             }
         }
         if {![llength $names]} {
             error "$log_prefix DRT-1231 names no cell: $message"
         }
         foreach inst_name [lsort -unique $names] {
+            # The router prints a name as the database holds it, brackets escaped; the other
+            # messages may not.
             set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {[ \\[ ] \\]} [string map {\\ {}} $inst_name]]]
+            }
             if {$inst eq "NULL"} {
                 error "$log_prefix cell $inst_name not found"
             }

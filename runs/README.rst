@@ -428,6 +428,26 @@ Runs
      - not run
      - 152 cells resized (137 by threshold), 1,786 hold cells
      - grade-route-2
+   * - grade-eco-1 (make g1250-finish)
+     - 25ede21, then 38a3a2e and c6b2641
+     - detailed route and the ECO stage; its route stopped twice on DRT-1231
+     - +44.5 ps routed, +26.7 ps after the swaps
+     - 0
+     - +1.6 ps routed, 0 endpoints under 8 ps after the delay cells (estimate)
+     - 0
+     - 0 after the detailed route
+     - 292 swaps, 13 delay cells
+     - grade-eco-1
+   * - ci16 (bash .ci/run, clean clone, empty HOME)
+     - 38a3a2e
+     - CI with the grade placed beside the release, 16 passed, 0 failed, 18 min 25 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - grade-eco-1
 
 The layout picture (final.png) and the unit picture (units.png) are made by ``make picture`` and
 ``make unit-picture`` from the routed DEF of signoff-3. placed.png is the placed DEF of place-1.

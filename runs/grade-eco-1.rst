@@ -48,3 +48,31 @@ cell; revision B's route never met the error. The retry now keeps the router's m
 ``utl::teeStringBegin`` and ``utl::teeStringEnd`` and reads the pin from them. Reading the
 session's log was tried first and dropped, because the log file is written in blocks and stood
 16 minutes behind the router. The stage then ran again from the ECO route (grade-final-1).
+
+CI
+--
+
+ci16 is ``bash .ci/run`` on a clean clone of 38a3a2e with an empty HOME and the locked set beside
+it, while the grade's ECO route ran at 7 threads on the same machine: ``16 passed, 0 failed`` in
+18 min 25 s. The grade's flow through placement took 862 s beside the release's (679 s), its
+lock and design groups 19 s, its early sign-off on the placed database 152 s, and its floorplan
+and scan chain checks 13 s.
+
+Release 1.1 and revision B rebuilt
+----------------------------------
+
+Release 1.1 was rebuilt in the working folder from its placement onwards with the flow scripts of
+80ff32d (the constraints folder read from SDC_DIR, the ECO route's start from IN_DB), and revision
+B's ECO stage after it. Release 1.1's placed and final DEFs equal the folder's earlier ones byte
+for byte and line for line apart from the header. Revision B's stage gave the swaps and delay
+cells of signoff-4 on the same endpoints. Signoff-4's own DEFs are no longer on the machine, so
+the digests of these two final DEFs, without their header lines, are kept here for signoff-5:
+
+.. code-block:: text
+
+   build/flow/final.def  bb17dd27d489bd91 (sha256 of the DEF without DATE, VERSION and comment lines, first 16 digits)
+   build/revb/final.def  bd05c73d5988b6ac
+
+The repair after the tree (CTS_SETUP_MARGIN), the route retry and the retry's message reading
+came after that rebuild. For release 1.1 the repair's command is the same and its ECO route
+routes no net; revision B's route calls the same router through the retry.

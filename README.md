@@ -17,7 +17,8 @@ vectors).
 
 ## Targets and results
 
-Release 1.2 (revision B, run signoff-4) is the signed-off layout; release 1.1 (run signoff-3) is
+Release 1.2 (revision B, run signoff-4) is the signed-off layout, and release 1.3, the 1,250 MHz
+grade, is being built (Release 1.3 below, not signed off); release 1.1 (run signoff-3) is
 the layout it was changed from, and its column shows the figures that revision B keeps or
 changes. signoff-4 is `make signoff` on a clone of 07c6a28 whose build folder started empty,
 from synthesis through release 1.1's ECO stage to GDS, then revision B's ECO stage on that
@@ -105,6 +106,22 @@ Closed:
 
 Open:
 
+- Release 1.3, the 1,250 MHz grade (sorrento_str_1250), is not signed off. Its configuration,
+  settings file, constraints, design description, make targets, CI steps and design review rows
+  G-1 to G-4 are in place, and its layout has reached the ECO route (Release 1.3 below). Still to
+  run: the ECO route to its end, fill and GDS, `signoff run` and the own checks on its layout, its
+  record row, and signoff-5, the closing `make signoff` on a clean clone for all three levels,
+  then `signoff run --release` on the three configurations.
+- Release 1.1's and revision B's layouts were rebuilt in the working folder with this flow:
+  release 1.1's final DEF is the same as before, line for line apart from the header, and
+  revision B's stage logs give the same swaps (227 in func, 2 in shift) and delay cells (34 in
+  func, 2 in shift) on the same endpoints as signoff-4. Signoff-4's own DEFs are no longer on the
+  machine, so signoff-5's comparison for revision B rests on this rebuild (DEF digests in
+  runs/grade-eco-1).
+- The ECO route of the grade runs the detailed router over the whole block for 26 nets, about
+  15 minutes a pass at 7 threads, and met DRT-1231 on an untouched scan flop's SI pin in its
+  second pass (runs/grade-eco-1).
+
 - The ECO route reworks about 65 nets that it was not asked to route, about half of them clock
   nets, to clear its last violations. They count as rerouted; that was not avoided.
 - In release 1.1, hold at FF is +1.6 ps (signoff-3), against +2.9 ps in signoff-2. The path is
@@ -142,6 +159,49 @@ Open:
 - The timing models carry late clock-to-output arcs only, so the chip must take hold on the
   block's outputs from the netlist and SPEF (runs/views-readback, integration notes).
 - IDCODE's manufacturer field is 0x000, to be replaced by the chip's JEDEC code.
+
+## Release 1.3 (the 1,250 MHz grade)
+
+The 1,250 MHz grade, sorrento_str_1250, is revision B hardened a second time with clk_smp at
+1.25 GHz (800 ps), for a 5.0 GS/s channelizer and 1.25 Gbaud carriers. It is a layout
+derivative: its RTL, bench, IDCODE (0x25352001) and APB `ID` (0x53545232) are revision B's, and
+releases 1.1 and 1.2 keep their layouts. It keeps release 1.1's outline, pins and their order,
+macro places, power grid and bumps, chain plan and tree plan, and its port budgets stay 410 ps
+outside on the samples and 365 ps on the symbols. Its limits are the locked
+sorrento_str_1250.limits.toml, and signoff/sorrento_str_1250.toml signs it off with its own
+goals (hold at FF at least +5 ps, clk_smp insertion at most 350 ps and skew within 80 ps).
+
+It is built by the release's stages in build/g1250 (`make g1250-TARGET`), with the settings of
+flow/grade_1250.mk: the constraints are release 1.1's with the grade's period and budgets, written
+by flow/grade_sdc.py (release 1.1's mode SDCs are unchanged), and the design description is
+revision B's with clk_smp at 0.8 ns (flow/grade_design.py), so that the bench, the power and the
+drop run at the grade's clock. Against release 1.1's flow it adds SLVT for the repairs only (no
+flop or latch is SLVT), a 40 ps setup margin in the repair after the tree, an 8 ps hold aim in the
+ECO stage and revision B's delay-cell step after the swaps. The tester vectors run its BIST at
+800 ps with 26 clk_smp lines a tck period (20.8 ns).
+
+It is not signed off yet. Its flow ran in the working folder through placement (grade-place-1),
+the tree and global route (grade-route-1, grade-route-2), the detailed route and the ECO stage's
+threshold swaps and delay cells (grade-eco-1); its ECO route stopped twice on a pin without an
+access point, which the route's retry now handles, and the run that routes it again had not ended
+at this commit. `signoff run` on the grade's layout, its own checks, the grade's record row and
+signoff-5 (`make signoff` on a clean clone, all three levels) are still to run. The function groups
+of its sign-off pass at 800 ps on the working folder's build of c6b2641 (`--only
+lock,design,bench,coverage,mutants`: 5 passed, 4.0 samples per clock over 8,605 cycles).
+
+| figure | requirement | revision B (signoff-4) | 1,250 MHz grade |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS sorrento_str_revb: 30 passed` | not run on a layout yet; lock, design, bench, coverage and mutants pass (c6b2641) |
+| clk_smp period | 800 ps in func and bist | 909 ps | 800 ps |
+| throughput | 4 samples per clock on the locked bench | 4.0 | 4.0 (bench at 800 ps, 8,605 cycles) |
+| setup at SS, placed, ideal clocks | within 5% of the period before the tree | | +12.4 ps (grade-place-1) |
+| setup at SS, global route | | | -31.8 ps (grade-route-1), +2.5 ps with the 40 ps margin after the tree (grade-route-2) |
+| setup at SS, routed and extracted (flow's two-corner session) | not negative | +74.2 ps (sign-off) | +44.5 ps in func, +26.7 ps in bist before the ECO; +26.7 ps after its swaps (grade-eco-1) |
+| hold at FF | at least +5 ps in every mode | +6.2 ps | +1.6 ps routed; after 292 swaps and 13 delay cells no endpoint under 8 ps on the routed parasitics (estimate, grade-eco-1) |
+| clk_smp insertion and skew, func and bist | 350 ps, 80 ps | 245.1 to 279.5 ps, 34.5 ps at SS | 268.8 to 294.9 ps, 26.1 ps at SS; 152.9 to 167.4 ps, 14.5 ps at FF (tree stage, placement parasitics) |
+| SLVT share | at most 35% | 0% | 127 of 48,206 cells (0.26%) before the ECO route |
+| utilization | on the fixed outline | 55.8% routed | 54.2% placed |
+| hold cells | | release 1.1's 1,814 repair buffers after the tree (1,445 in func, 97 in shift, 272 in capture), then 229 swaps and 36 delay cells in revision B's ECO | 1,786 repair buffers after the tree (1,474, 74 and 238), 292 swaps and 13 delay cells in the ECO stage |
 
 ## Release 1.2 (revision B)
 
