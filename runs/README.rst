@@ -429,14 +429,14 @@ Runs
      - 152 cells resized (137 by threshold), 1,786 hold cells
      - grade-route-2
    * - grade-eco-1 (make g1250-finish)
-     - 25ede21, then 38a3a2e and c6b2641
-     - detailed route and the ECO stage; its route stopped twice on DRT-1231
+     - 25ede21, then 38a3a2e, c6b2641 and 1598c0a
+     - GDS; its ECO route stopped three times on DRT-1231, then routed clean after the retry
      - +44.5 ps routed, +26.7 ps after the swaps
      - 0
      - +1.6 ps routed, 0 endpoints under 8 ps after the delay cells (estimate)
      - 0
      - 0 after the detailed route
-     - 292 swaps, 13 delay cells
+     - 292 swaps, 13 delay cells, 55.8% routed, SLVT 0.3%, stitch 2.82%
      - grade-eco-1
    * - ci16 (bash .ci/run, clean clone, empty HOME)
      - 38a3a2e
@@ -450,6 +450,7 @@ Runs
      - grade-eco-1
 
 The layout picture (final.png) and the unit picture (units.png) are made by ``make picture`` and
-``make unit-picture`` from the routed DEF of signoff-3. placed.png is the placed DEF of place-1.
+``make unit-picture`` from the routed DEF of signoff-3, and g1250.png by ``make g1250-picture``
+from the 1,250 MHz grade's routed DEF of grade-eco-1. placed.png is the placed DEF of place-1.
 revb.png is made by ``make revb-picture`` from revision B's routed DEF of signoff-4's closing pass:
 the cells and nets that its ECO added, removed or routed.

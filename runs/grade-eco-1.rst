@@ -76,3 +76,36 @@ the digests of these two final DEFs, without their header lines, are kept here f
 The repair after the tree (CTS_SETUP_MARGIN), the route retry and the retry's message reading
 came after that rebuild. For release 1.1 the repair's command is the same and its ECO route
 routes no net; revision B's route calls the same router through the retry.
+
+ECO route: third stop, and the retry
+------------------------------------
+
+.. code-block:: text
+
+   Error: eco_route.tcl, 26 eco: cell u_buffer.g_lane[0].g_bank[0].u_sram.macro_wdata[19]_reg not found
+
+The retry read the pin but took the backslashes out of the name, while the database holds it as
+the router prints it, with its brackets escaped (1598c0a looks it up both ways). The run from
+the ECO route then met DRT-1231 at the same pin in the same pass, some 30 minutes in, and the
+retry took the wires off that flop's four nets:
+
+.. code-block:: text
+
+   eco: net rerouted _04447_, on u_buffer.g_lane\[0\].g_bank\[0\].u_sram.macro_wdata\[19\]_reg whose pin had no access point
+
+and started the router again. That took the wires off the flop's clock leaf net too
+(``clknet_leaf_16_clk_smp_regs``). The second pass of the router ended clean, and fill and GDS
+followed (``EXIT 0``, 05:04):
+
+.. code-block:: text
+
+   nets to route: 26
+   nets reworked by the router, unasked: 46
+   ECO WIRES PASS
+   PASS  utilization: 55.8% of 13076 um2 (cells, taps and macros 7294 um2), allowed 54 to 60
+   PASS  SLVT share: 127 of 48206 cells, 0.3%, limit 35%, flavors L R SL
+   stitch share                                               2.82 % (limit 3.00 %)
+
+``make g1250-check-final`` passed 14 of 14 and ``make g1250-check-scan-final`` passed on this
+layout. ``make g1250-picture`` wrote runs/g1250.png from its final DEF. No ``signoff run`` on the
+layout, and none of the other own checks, had run when this record was written.

@@ -108,9 +108,9 @@ Open:
 
 - Release 1.3, the 1,250 MHz grade (sorrento_str_1250), is not signed off. Its configuration,
   settings file, constraints, design description, make targets, CI steps and design review rows
-  G-1 to G-4 are in place, and its layout has reached the ECO route (Release 1.3 below). Still to
-  run: the ECO route to its end, fill and GDS, `signoff run` and the own checks on its layout, its
-  record row, and signoff-5, the closing `make signoff` on a clean clone for all three levels,
+  G-1 to G-4 are in place, and its layout has reached GDS in the working folder (Release 1.3
+  below). Still to run: `signoff run` and the other own checks on its layout, its record row, and
+  signoff-5, the closing `make signoff` on a clean clone for all three levels,
   then `signoff run --release` on the three configurations.
 - Release 1.1's and revision B's layouts were rebuilt in the working folder with this flow:
   release 1.1's final DEF is the same as before, line for line apart from the header, and
@@ -120,7 +120,8 @@ Open:
   runs/grade-eco-1).
 - The ECO route of the grade runs the detailed router over the whole block for 26 nets, about
   15 minutes a pass at 7 threads, and met DRT-1231 on an untouched scan flop's SI pin in its
-  second pass (runs/grade-eco-1).
+  second pass. The retry then rerouted that flop's nets, its clock leaf net among them, and the
+  router reworked 46 nets unasked (runs/grade-eco-1).
 
 - The ECO route reworks about 65 nets that it was not asked to route, about half of them clock
   nets, to clear its last violations. They count as rerouted; that was not avoided.
@@ -180,14 +181,18 @@ flop or latch is SLVT), a 40 ps setup margin in the repair after the tree, an 8 
 ECO stage and revision B's delay-cell step after the swaps. The tester vectors run its BIST at
 800 ps with 26 clk_smp lines a tck period (20.8 ns).
 
-It is not signed off yet. Its flow ran in the working folder through placement (grade-place-1),
-the tree and global route (grade-route-1, grade-route-2), the detailed route and the ECO stage's
-threshold swaps and delay cells (grade-eco-1); its ECO route stopped twice on a pin without an
-access point, which the route's retry now handles, and the run that routes it again had not ended
-at this commit. `signoff run` on the grade's layout, its own checks, the grade's record row and
-signoff-5 (`make signoff` on a clean clone, all three levels) are still to run. The function groups
-of its sign-off pass at 800 ps on the working folder's build of c6b2641 (`--only
-lock,design,bench,coverage,mutants`: 5 passed, 4.0 samples per clock over 8,605 cycles).
+It is not signed off yet. Its flow ran in the working folder from an empty grade folder to GDS:
+placement (grade-place-1), the tree and global route (grade-route-1, grade-route-2), and the
+detailed route, the ECO stage and the finish (grade-eco-1, at 1598c0a's flow). Its ECO route
+stopped three times on a pin without an access point before the route's retry handled it. On
+that layout the floorplan check (check-final, 14 of 14) and the scan chain check
+(check-scan-final, stitch wire 2.82%) pass. `signoff run` on the grade's layout, its other own
+checks, its record row and signoff-5 (`make signoff` on a clean clone, all three levels) are still
+to run. The function groups of its sign-off pass at 800 ps on the working folder's build of
+c6b2641 (`--only lock,design,bench,coverage,mutants`: 5 passed, 4.0 samples per clock over 8,605
+cycles).
+
+![The 1,250 MHz grade's routed layout](runs/g1250.png)
 
 | figure | requirement | revision B (signoff-4) | 1,250 MHz grade |
 |---|---|---|---|
@@ -199,8 +204,9 @@ lock,design,bench,coverage,mutants`: 5 passed, 4.0 samples per clock over 8,605 
 | setup at SS, routed and extracted (flow's two-corner session) | not negative | +74.2 ps (sign-off) | +44.5 ps in func, +26.7 ps in bist before the ECO; +26.7 ps after its swaps (grade-eco-1) |
 | hold at FF | at least +5 ps in every mode | +6.2 ps | +1.6 ps routed; after 292 swaps and 13 delay cells no endpoint under 8 ps on the routed parasitics (estimate, grade-eco-1) |
 | clk_smp insertion and skew, func and bist | 350 ps, 80 ps | 245.1 to 279.5 ps, 34.5 ps at SS | 268.8 to 294.9 ps, 26.1 ps at SS; 152.9 to 167.4 ps, 14.5 ps at FF (tree stage, placement parasitics) |
-| SLVT share | at most 35% | 0% | 127 of 48,206 cells (0.26%) before the ECO route |
-| utilization | on the fixed outline | 55.8% routed | 54.2% placed |
+| SLVT share | at most 35% | 0% | 127 of 48,206 cells (0.3%, check-final on the routed layout) |
+| utilization | on the fixed outline | 55.8% routed | 54.2% placed, 55.8% routed |
+| scan stitch wire | under 3% of routed signal wire | 2.77% | 2.82% (check-scan-final) |
 | hold cells | | release 1.1's 1,814 repair buffers after the tree (1,445 in func, 97 in shift, 272 in capture), then 229 swaps and 36 delay cells in revision B's ECO | 1,786 repair buffers after the tree (1,474, 74 and 238), 292 swaps and 13 delay cells in the ECO stage |
 
 ## Release 1.2 (revision B)
