@@ -107,5 +107,22 @@ followed (``EXIT 0``, 05:04):
    stitch share                                               2.82 % (limit 3.00 %)
 
 ``make g1250-check-final`` passed 14 of 14 and ``make g1250-check-scan-final`` passed on this
-layout. ``make g1250-picture`` wrote runs/g1250.png from its final DEF. No ``signoff run`` on the
-layout, and none of the other own checks, had run when this record was written.
+layout. ``make g1250-picture`` wrote runs/g1250.png from its final DEF. Four more own checks ran
+on it (05:06 to 05:16):
+
+.. code-block:: text
+
+   PASS func ss clk_smp insertion 244.6..273.8 ps, limit 350 ps
+   PASS func ss clk_smp skew 29.2 ps over 5364 flops and SRAMs, limit 80 ps
+   PASS func ff clk_smp insertion 140.2..157.9 ps, limit 350 ps
+   PASS func ff clk_smp skew 17.7 ps over 5364 flops and SRAMs, limit 80 ps
+   VECTORS PASS: 3 files on build/g1250/final.v
+   SCAN SHIFT PASS: every chain
+   XCHECK FAIL (gates): iverilog failed
+   netlist.v:357131: error: Unknown module type: INVx2_ASAP7_75t_SL
+
+The clock check gives the same figures in bist. The tester vectors ran the BIST at 800 ps with 26
+lines a tck period. The four-state check on the netlist fails because its script loads cell
+models for LVT and RVT only, and the grade's netlist has SLVT cells. It is a fault of the check
+script, not yet mended, and stays a listed miss. No ``signoff run`` on the layout, and neither the
+views check nor the power sources check, had run when this record was written.

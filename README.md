@@ -112,6 +112,8 @@ Open:
   below). Still to run: `signoff run` and the other own checks on its layout, its record row, and
   signoff-5, the closing `make signoff` on a clean clone for all three levels,
   then `signoff run --release` on the three configurations.
+- The four-state check on the grade's netlist fails: tests/xcheck loads LVT and RVT cell models
+  only, and the grade has SLVT cells (runs/grade-eco-1).
 - Release 1.1's and revision B's layouts were rebuilt in the working folder with this flow:
   release 1.1's final DEF is the same as before, line for line apart from the header, and
   revision B's stage logs give the same swaps (227 in func, 2 in shift) and delay cells (34 in
@@ -185,9 +187,10 @@ It is not signed off yet. Its flow ran in the working folder from an empty grade
 placement (grade-place-1), the tree and global route (grade-route-1, grade-route-2), and the
 detailed route, the ECO stage and the finish (grade-eco-1, at 1598c0a's flow). Its ECO route
 stopped three times on a pin without an access point before the route's retry handled it. On
-that layout the floorplan check (check-final, 14 of 14) and the scan chain check
-(check-scan-final, stitch wire 2.82%) pass. `signoff run` on the grade's layout, its other own
-checks, its record row and signoff-5 (`make signoff` on a clean clone, all three levels) are still
+that layout the floorplan check (check-final, 14 of 14), the scan chain check (check-scan-final,
+stitch wire 2.82%), the clock check, the tester vectors (BIST at 800 ps) and the scan shift pass.
+The four-state check on its netlist fails, because the check script loads no SLVT cell models (a
+fault of the script, open). `signoff run` on the grade's layout, its views check, its record row and signoff-5 (`make signoff` on a clean clone, all three levels) are still
 to run. The function groups of its sign-off pass at 800 ps on the working folder's build of
 c6b2641 (`--only lock,design,bench,coverage,mutants`: 5 passed, 4.0 samples per clock over 8,605
 cycles).
@@ -203,7 +206,7 @@ cycles).
 | setup at SS, global route | | | -31.8 ps (grade-route-1), +2.5 ps with the 40 ps margin after the tree (grade-route-2) |
 | setup at SS, routed and extracted (flow's two-corner session) | not negative | +74.2 ps (sign-off) | +44.5 ps in func, +26.7 ps in bist before the ECO; +26.7 ps after its swaps (grade-eco-1) |
 | hold at FF | at least +5 ps in every mode | +6.2 ps | +1.6 ps routed; after 292 swaps and 13 delay cells no endpoint under 8 ps on the routed parasitics (estimate, grade-eco-1) |
-| clk_smp insertion and skew, func and bist | 350 ps, 80 ps | 245.1 to 279.5 ps, 34.5 ps at SS | 268.8 to 294.9 ps, 26.1 ps at SS; 152.9 to 167.4 ps, 14.5 ps at FF (tree stage, placement parasitics) |
+| clk_smp insertion and skew, func and bist | 350 ps, 80 ps | 245.1 to 279.5 ps, 34.5 ps at SS | 244.6 to 273.8 ps, 29.2 ps at SS; 140.2 to 157.9 ps, 17.7 ps at FF (check-clocks, extracted, grade-eco-1) |
 | SLVT share | at most 35% | 0% | 127 of 48,206 cells (0.3%, check-final on the routed layout) |
 | utilization | on the fixed outline | 55.8% routed | 54.2% placed, 55.8% routed |
 | scan stitch wire | under 3% of routed signal wire | 2.77% | 2.82% (check-scan-final) |
