@@ -128,12 +128,13 @@ def rtl_sources(work, mutate):
 
 
 # GATE SOURCES
-# LVT cells are renamed to their RVT twins, which have the same function. Every flop and latch
-# output gets a 10 ps delay in a copy of the kit's sequential models, because with zero-delay
-# cells a flop behind a deeper clock buffer chain would capture the data of the same edge.
+# LVT and SLVT cells are renamed to their RVT twins, which have the same function (the kit's
+# Verilog models are given for RVT only). Every flop and latch output gets a 10 ps delay in a
+# copy of the kit's sequential models, because with zero-delay cells a flop behind a deeper
+# clock buffer chain would capture the data of the same edge.
 def gate_sources(work, netlist, mutate):
     text = read(netlist)
-    text = re.sub(r"\b(\w+)_ASAP7_75t_L\b", r"\1_ASAP7_75t_R", text)
+    text = re.sub(r"\b(\w+)_ASAP7_75t_S?L\b", r"\1_ASAP7_75t_R", text)
     if mutate:
         text, count = re.subn(r"\.(\w+)\(trst_n\)", r".\1(1'b1)", text)
         if count != 1:
