@@ -4,7 +4,7 @@ SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: grade-description unit-paths revb revb-picture revb-timing revb-checks check-chain-order revb-bench-on-release revb-src revb-synth clock-tree eco routed_timing views check-views unit-picture pin-map check-x-rtl check-x check-scan-final check-scan-shift check-vectors chain-table check-clocks check-final power-sources check-power-sources signoff checks synth floorplan pdn ir_estimate scan place cts route route_timing finish timing check-floorplan check-scan early ci picture clean FORCE
+.PHONY: grade-description port-margins unit-paths revb revb-picture revb-timing revb-checks check-chain-order revb-bench-on-release revb-src revb-synth clock-tree eco routed_timing views check-views unit-picture pin-map check-x-rtl check-x check-scan-final check-scan-shift check-vectors chain-table check-clocks check-final power-sources check-power-sources signoff checks synth floorplan pdn ir_estimate scan place cts route route_timing finish timing check-floorplan check-scan early ci picture clean FORCE
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR = /tmp
@@ -215,6 +215,12 @@ $(STAMPS)/timing_%: $(BUILD)/placed.odb flow/timing.tcl flow/platform.tcl $(SDC_
 $(REPORTS)/timing_%.txt: $(STAMPS)/timing_% | $(LIBRARIES)
 	MODE=$* $(OPENROAD) -log $(LOGS)/timing_$*.log flow/timing.tcl
 	grep -A4 "^SUMMARY" $@
+
+# The least setup (SS) and hold (FF) margins in func at each port group, read from a sign-off
+# run's timing sessions, for the integration notes: make port-margins PORT_MARGINS_RUN=FOLDER.
+PORT_MARGINS_RUN = build/signoff/$(DESIGN)
+port-margins:
+	python3 flow/port_margins.py --run $(PORT_MARGINS_RUN)
 
 # The worst setup paths of each unit at SS on the placed database (PATH_COUNT each, default 20).
 unit-paths: $(REPORTS)/unit_paths_func.txt
