@@ -204,7 +204,8 @@ before its build. Its four findings and the runs that cover them:
      - The grade's vectors run the BIST at 800 ps with 26 lines (20.8 ns), and the test
        description gives each grade's BIST period. The vector generator refuses a tck period
        under 20 ns.
-     - tester vectors replayed on the grade's routed netlist (check-vectors)
+     - tester vectors replayed on the grade's routed netlist (check-vectors): VECTORS PASS,
+       BIST at 800 ps with tck at 20.8 ns (signoff-5)
    * - G-2
      - medium
      - Revision B's design description gives clk_smp at 0.909 ns, which the bench takes as its
@@ -212,7 +213,8 @@ before its build. Its four findings and the runs that cover them:
        power check, and the drop judged at that power, would fail.
      - The grade has its own design description, revision B's with clk_smp at 0.8 ns, written by
        make into its build folder.
-     - sign-off's power and ir groups on the grade
+     - sign-off's power and ir groups on the grade: pass at 800 ps, 74.8 mW at SS (estimate)
+       and 2.16% static drop (signoff-5)
    * - G-3
      - medium
      - Scaling the bus budgets to the 1.1 GHz split of the cycle (361 and 321 ps) assumes that
@@ -220,7 +222,9 @@ before its build. Its four findings and the runs that cover them:
        against 800.
      - The budgets stay 410 and 365 ps, as settings of the grade, and margins are quoted from
        sign-off timing, not from the read-back of the views (no derates, no port driver).
-     - sign-off's port budgets on the grade
+     - sign-off's port budgets on the grade: slack group passes at 410 and 365 ps; least
+       setup at SS +69.4 ps on the sample inputs and +268.6 ps on the symbol outputs
+       (signoff-5, make port-margins)
    * - G-4
      - medium
      - The release's ECO stage repairs hold by threshold swaps with a 3 ps aim and ended at
@@ -230,4 +234,6 @@ before its build. Its four findings and the runs that cover them:
      - The grade's goal holds hold_slack_ns at 0.005 or more, its post-route stage adds
        revision B's delay-cell step after the swaps with an 8 ps aim, and no flop or latch is
        SLVT.
-     - sign-off's hold at FF in every mode on the grade
+     - sign-off's hold at FF in every mode on the grade: +5.9 ps (func, shift, capture) and
+       +7.9 ps (bist), goal passes, after 292 swaps and 13 delay cells; 127 SLVT cells, no
+       flop or latch among them (signoff-5)

@@ -323,5 +323,46 @@ arrival at the slice's registers, and the slice takes the rest of the 800 ps. AP
 keep 2.5 ns, 8 ns and 5 ns. Margins at the ports are quoted from the grade's sign-off timing, not
 from the read-back of its timing models, which has no derates and no port driver.
 
+The least margins at the ports, from the sign-off timing of run signoff-5 in func (setup at SS
+with 5% OCV and 27 ps uncertainty, hold at FF with 8 ps), as ``make port-margins`` reads them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - setup at SS
+     - hold at FF
+     - revision B (signoff-4), setup and hold
+   * - s_axis inputs (410 ps outside)
+     - +69.4 ps (s_axis_tvalid)
+     - +5.9 ps
+     - +144.1 ps, +6.2 ps
+   * - m_axis outputs (365 ps outside)
+     - +268.6 ps (m_axis_tkeep[5])
+     - +42.9 ps
+     - +364.6 ps, +43.8 ps
+   * - APB inputs (2.5 ns)
+     - +2,067.3 ps
+     - +8.4 ps
+     - +2,069.9 ps, +7.3 ps
+   * - APB outputs (2.5 ns)
+     - +2,059.5 ps
+     - +51.2 ps
+     - +2,079.3 ps, +54.2 ps
+
+The sample inputs keep 69.4 ps of the 800 ps, so the 410 ps outside the slice is a hard budget
+for the chip at this grade.
+
+At the workload at 1.25 GHz, a slice of the grade draws 74.8 mW at SS, of which 56.3 mW is the
+twelve SRAMs, with 1.9 mW of leakage (signoff-5, estimate, on the same SRAM model as above):
+about 119 mA per slice at 0.63 V, or 299 mW for four slices. The static drop inside the slice is
+2.16% of the supply on VSS and 2.06% on VDD (13.6 mV, signoff-5, estimate), against the same
+2.4% share.
+
+clk_smp reaches the grade's flops and SRAMs at 244.6 to 273.8 ps at SS (skew 29.2 ps) and 140.2 to
+157.9 ps at FF (skew 17.7 ps), in func and bist, by the project's clock check with extracted
+parasitics over the 5,364 registers (signoff-5). Sign-off's mean arrival at SS is 241 ps, the
+figure the port budgets count from.
+
 The tester runs the grade's memory BIST at 800 ps with 26 clk_smp lines a tck period (tck at
 20.8 ns, 48 MHz), as the Sorrento-STR test description gives.

@@ -448,6 +448,46 @@ Runs
      -
      -
      - grade-eco-1
+   * - grade sign-off on the working folder's layout (signoff run sorrento_str_1250 --record)
+     - 460dd6d
+     - SIGNOFF PASS sorrento_str_1250: 28 passed (record not applicable); wrote the grade's row
+     - +26.6 ps
+     - 0
+     - +5.9 ps
+     - 0
+     - pass
+     - 48,206 cells, 74.8 mW, 2.16% drop
+     - signoff-5
+   * - ci17 (bash .ci/run, clean clone, empty HOME)
+     - 39c47d9
+     - CI, 16 passed, 0 failed, 22 min 49 s beside signoff-5's build
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff-5
+   * - signoff-5 (make signoff, clean clone, build started empty, three levels)
+     - 39c47d9
+     - SIGNOFF PASS sorrento_str 29, sorrento_str_revb 30, sorrento_str_1250 29; every own check on three layouts
+     - +72.8, +74.2, +26.6 ps
+     - 0
+     - +1.6, +6.2, +5.9 ps
+     - 0
+     - pass
+     - release 1.1 and revision B DEFs equal signoff-4's
+     - signoff-5
+   * - release-1.3 (signoff run --release on signoff-5's build)
+     - 39c47d9
+     - --release on the three configurations: SIGNOFF PASS sorrento_str 29, sorrento_str_revb 30, sorrento_str_1250 29
+     -
+     -
+     -
+     -
+     -
+     -
+     - release-1.3
 
 The layout picture (final.png) and the unit picture (units.png) are made by ``make picture`` and
 ``make unit-picture`` from the routed DEF of signoff-3, and g1250.png by ``make g1250-picture``

@@ -65,8 +65,9 @@ Release 1.1 was rebuilt in the working folder from its placement onwards with th
 80ff32d (the constraints folder read from SDC_DIR, the ECO route's start from IN_DB), and revision
 B's ECO stage after it. Release 1.1's placed and final DEFs equal the folder's earlier ones byte
 for byte and line for line apart from the header. Revision B's stage gave the swaps and delay
-cells of signoff-4 on the same endpoints. Signoff-4's own DEFs are no longer on the machine, so
-the digests of these two final DEFs, without their header lines, are kept here for signoff-5:
+cells of signoff-4 on the same endpoints. Signoff-4's own DEFs were not found on the machine when
+this was written (they were found later and gave the same digests, signoff-5), so the digests
+of these two final DEFs, without their header lines, are kept here for signoff-5:
 
 .. code-block:: text
 

@@ -17,15 +17,16 @@ vectors).
 
 ## Targets and results
 
-Release 1.2 (revision B, run signoff-4) is the signed-off layout, and release 1.3, the 1,250 MHz
-grade, is being built (Release 1.3 below, not signed off); release 1.1 (run signoff-3) is
-the layout it was changed from, and its column shows the figures that revision B keeps or
-changes. signoff-4 is `make signoff` on a clone of 07c6a28 whose build folder started empty,
-from synthesis through release 1.1's ECO stage to GDS, then revision B's ECO stage on that
-database, `signoff run` with every group on both configurations and the project's own checks on
-both layouts. signoff-3 is the same for release 1.1 alone (2308380, then 7ee4d47, which changes
-no stage input). runs/ holds each run's record. Figures for the SRAMs rest on their typical-only
-model and are estimates.
+Three layouts are signed off: release 1.1, release 1.2 (revision B) and release 1.3 (the
+1,250 MHz grade of revision B, section Release 1.3 below). All three were built and signed off
+together in run signoff-5: `make signoff` on a clone of 39c47d9 whose build folder started
+empty, from synthesis through release 1.1's ECO stage to GDS, revision B's ECO stage on that
+database, the grade's own flow to GDS beside them, then `signoff run` with every group on the
+three configurations and the project's own checks on the three layouts. Release 1.1's and
+revision B's final DEFs in signoff-5 equal those of signoff-4 (release 1.2, on 07c6a28) and
+signoff-3 (release 1.1) apart from the header, so the table below, from those runs, holds for
+signoff-5 too; the release 1.3 table gives the grade's figures. runs/ holds each run's record.
+Figures for the SRAMs rest on their typical-only model and are estimates.
 
 | target | requirement | release 1.1 (signoff-3) | revision B (signoff-4) |
 |---|---|---|---|
@@ -103,23 +104,33 @@ Closed:
 - CI runs revision B's lock, design and bench on the patched copy too: 11 passed, 0 failed in
   11 min 12 s from a clean clone of 4477770 (ci15), and in 13 min 12 s from 07c6a28 (ci14),
   beside signoff-4's closing pass.
+- Release 1.3, the 1,250 MHz grade of revision B (sorrento_str_1250), built by its own flow
+  beside release 1.1's and signed off in signoff-5 with the other two: `SIGNOFF PASS
+  sorrento_str_1250: 29 passed`, `SIGNOFF PASS sorrento_str_revb: 30 passed`, `SIGNOFF PASS
+  sorrento_str: 29 passed`, every own check on the three layouts, chain order unchanged, release
+  1.1's and revision B's final DEFs equal to signoff-4's apart from the header; `signoff run
+  --release` passes on the three (runs/signoff-5, runs/release-1.3). The four-state check now
+  loads the SLVT cells as their RVT models (XCHECK PASS on the grade's netlist).
+- CI takes the grade through placement beside the release and runs its lock, design, early
+  sign-off, floorplan and scan chain checks: 16 passed, 0 failed in 22 min 49 s from a clean
+  clone of 39c47d9 (ci17), beside the first hour of signoff-5's build.
 
 Open:
 
-- Release 1.3, the 1,250 MHz grade (sorrento_str_1250), is not signed off. Its configuration,
-  settings file, constraints, design description, make targets, CI steps and design review rows
-  G-1 to G-4 are in place, and its layout has reached GDS in the working folder (Release 1.3
-  below). Still to run: `signoff run` and the other own checks on its layout, its record row, and
-  signoff-5, the closing `make signoff` on a clean clone for all three levels,
-  then `signoff run --release` on the three configurations.
-- The four-state check on the grade's netlist fails: tests/xcheck loads LVT and RVT cell models
-  only, and the grade has SLVT cells (runs/grade-eco-1).
-- Release 1.1's and revision B's layouts were rebuilt in the working folder with this flow:
-  release 1.1's final DEF is the same as before, line for line apart from the header, and
-  revision B's stage logs give the same swaps (227 in func, 2 in shift) and delay cells (34 in
-  func, 2 in shift) on the same endpoints as signoff-4. Signoff-4's own DEFs are no longer on the
-  machine, so signoff-5's comparison for revision B rests on this rebuild (DEF digests in
-  runs/grade-eco-1).
+- The grade's hold at FF is +5.9 ps against its goal of +5 ps, at the sample input
+  s_axis_tdata[35] into u_sample_in.word_forced[35]_reg, and its sample inputs keep +69.4 ps of
+  setup at SS against the 410 ps outside budget (signoff-5). Both pass, with little room.
+- The grade's hold after its delay cells is judged in the ECO stage on the routed parasitics
+  without the new cells' wires (the stage's figure is an estimate); sign-off's extraction of the
+  finished layout gives the figure of record.
+- The grade's delay cells carry revision B's instance prefix (revb_), since the grade's stage
+  runs revision B's delay-cell step.
+- The synthesis setting ABC_DELAY_PS (820 ps, 720 ps in the grade) does not reach ABC: Yosys
+  puts the -D target where a script says {D}, and the synthesis script's own ABC script has none.
+  Every release was built that way, and the grade met timing without it.
+- The early sign-off on the grade's synthesized netlist fails the exception
+  `set_false_path -setup -from [get_ports {scan_in[*]}]` as matching no path (Running, below),
+  so CI runs the grade's early sign-off on its placed database.
 - The ECO route of the grade runs the detailed router over the whole block for 26 nets, about
   15 minutes a pass at 7 threads, and met DRT-1231 on an untouched scan flop's SI pin in its
   second pass. The retry then rerouted that flop's nets, its clock leaf net among them, and the
@@ -183,34 +194,41 @@ flop or latch is SLVT), a 40 ps setup margin in the repair after the tree, an 8 
 ECO stage and revision B's delay-cell step after the swaps. The tester vectors run its BIST at
 800 ps with 26 clk_smp lines a tck period (20.8 ns).
 
-It is not signed off yet. Its flow ran in the working folder from an empty grade folder to GDS:
-placement (grade-place-1), the tree and global route (grade-route-1, grade-route-2), and the
-detailed route, the ECO stage and the finish (grade-eco-1, at 1598c0a's flow). Its ECO route
-stopped three times on a pin without an access point before the route's retry handled it. On
-that layout the floorplan check (check-final, 14 of 14), the scan chain check (check-scan-final,
-stitch wire 2.82%), the clock check, the tester vectors (BIST at 800 ps) and the scan shift pass.
-The four-state check on its netlist fails, because the check script loads no SLVT cell models (a
-fault of the script, open). `signoff run` on the grade's layout, its views check, its record row and signoff-5 (`make signoff` on a clean clone, all three levels) are still
-to run. The function groups of its sign-off pass at 800 ps on the working folder's build of
-c6b2641 (`--only lock,design,bench,coverage,mutants`: 5 passed, 4.0 samples per clock over 8,605
-cycles).
+Release 1.3 is the grade's layout of run signoff-5 (`make signoff` on a clean clone of 39c47d9,
+build folder started empty, all three levels) and is signed off: `SIGNOFF PASS
+sorrento_str_1250: 29 passed` with lock and record in the same run, every own check passes on
+its layout, the pending list is empty, and `signoff run --release` passes on all three
+configurations of that build (runs/signoff-5, runs/release-1.3). Its working-folder runs
+(grade-place-1, grade-route-1, grade-route-2, grade-eco-1) decided the flow settings above.
 
 ![The 1,250 MHz grade's routed layout](runs/g1250.png)
 
-| figure | requirement | revision B (signoff-4) | 1,250 MHz grade |
+| figure | requirement | revision B (signoff-4, equal in signoff-5) | 1,250 MHz grade (signoff-5) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS sorrento_str_revb: 30 passed` | not run on a layout yet; lock, design, bench, coverage and mutants pass (c6b2641) |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS sorrento_str_revb: 30 passed` | `SIGNOFF PASS sorrento_str_1250: 29 passed` |
 | clk_smp period | 800 ps in func and bist | 909 ps | 800 ps |
-| throughput | 4 samples per clock on the locked bench | 4.0 | 4.0 (bench at 800 ps, 8,605 cycles) |
+| throughput | 4 samples per clock on the locked bench | 4.0 | 4.0 (8,605 cycles) |
+| bench on the synthesized and final netlists, BIST from the TAP included | every run passes | 24 of 24 items | 24 of 24 items |
 | setup at SS, placed, ideal clocks | within 5% of the period before the tree | | +12.4 ps (grade-place-1) |
-| setup at SS, global route | | | -31.8 ps (grade-route-1), +2.5 ps with the 40 ps margin after the tree (grade-route-2) |
-| setup at SS, routed and extracted (flow's two-corner session) | not negative | +74.2 ps (sign-off) | +44.5 ps in func, +26.7 ps in bist before the ECO; +26.7 ps after its swaps (grade-eco-1) |
-| hold at FF | at least +5 ps in every mode | +6.2 ps | +1.6 ps routed; after 292 swaps and 13 delay cells no endpoint under 8 ps on the routed parasitics (estimate, grade-eco-1) |
-| clk_smp insertion and skew, func and bist | 350 ps, 80 ps | 245.1 to 279.5 ps, 34.5 ps at SS | 244.6 to 273.8 ps, 29.2 ps at SS; 140.2 to 157.9 ps, 17.7 ps at FF (check-clocks, extracted, grade-eco-1) |
-| SLVT share | at most 35% | 0% | 127 of 48,206 cells (0.3%, check-final on the routed layout) |
+| setup at SS with 5% OCV and 27 ps uncertainty, routed | not negative in every mode | +74.2 ps (func), +75.3 ps (bist) | +26.6 ps (func and bist) |
+| hold at FF | at least +5 ps in every mode | +6.2 ps (+7.3 ps in bist) | +5.9 ps (+7.9 ps in bist) |
+| hold at TT and SS | not negative | +12.7 ps, +20.8 ps | +13.6 ps, +23.8 ps |
+| clk_smp insertion and skew, func and bist, extracted | 350 ps, 80 ps | 245.1 to 279.5 ps, 34.5 ps at SS; 141.4 to 166.6 ps, 25.1 ps at FF | 244.6 to 273.8 ps, 29.2 ps at SS; 140.2 to 157.9 ps, 17.7 ps at FF |
+| SLVT share | at most 35% | 0% | 127 of 48,206 cells (0.3%), no flop or latch |
 | utilization | on the fixed outline | 55.8% routed | 54.2% placed, 55.8% routed |
-| scan stitch wire | under 3% of routed signal wire | 2.77% | 2.82% (check-scan-final) |
+| scan stitch wire | under 3% of routed signal wire | 2.77% | 2.82% |
+| static IR drop at the workload's power | 2.4% | 1.83% | 2.16% (13.6 mV, VSS), 2.06% (VDD) (estimate) |
+| power at the workload, SS | reported | 67.7 mW, leakage 1.9 mW (estimate) | 74.8 mW, leakage 1.9 mW, SRAMs 56.3 mW (estimate) |
+| port margins, setup at SS and hold at FF | not negative | s_axis +144.1, +6.2 ps; m_axis +364.6, +43.8 ps | s_axis +69.4, +5.9 ps; m_axis +268.6, +42.9 ps |
 | hold cells | | release 1.1's 1,814 repair buffers after the tree (1,445 in func, 97 in shift, 272 in capture), then 229 swaps and 36 delay cells in revision B's ECO | 1,786 repair buffers after the tree (1,474, 74 and 238), 292 swaps and 13 delay cells in the ECO stage |
+| placed cells, wire | | 48,237, 167,242 um | 48,206, 168,255 um |
+| four-state reset, tester vectors, scan shift, views read-back | pass | pass | pass (BIST at 800 ps, 26 lines a tck period) |
+
+The grade's hand-off views are built from its finished database into build/g1250/views by `make
+g1250-check-views`, and read back there: the routed GDS, the abstract LEF (release 1.1's pins and
+outline), the routed netlist, the SPEF, a standalone SDC for each of func, bist, shift and capture
+with the grade's period and budgets, a timing model at SS, TT and FF (each written in a session
+of its own corner, without driving cells) and the chain order.
 
 ## Release 1.2 (revision B)
 
