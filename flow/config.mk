@@ -8,8 +8,6 @@ VT_FLAVORS = LVT RVT
 MACRO_MASTER = fakeram7_64x21
 
 # SYNTHESIS
-# ABC is aimed 10% inside the clk_smp period to leave room for scan flops and placement.
-ABC_DELAY_PS = 820
 # DFFHQx4 has no scan twin, so flops map to DFFHQN, which has SDFH.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DHL* DLL*
 SYNTH_DONT_USE = SDF*
@@ -125,6 +123,12 @@ ECO_SETUP_MARGIN = 20
 # swap can slow enough
 REVB_HOLD_MARGIN = 8
 REVB_DELAY_CELL = BUFx2_ASAP7_75t_R
+
+# BASE FOR METAL-ONLY CHANGES
+# Spare groups on a grid of 12 x 6 over the core, less the points at the macro array, give about
+# 60 groups 13.7 x 13.3 um apart, so that every flop has one within 10 um of its grid point.
+SPARE_COLUMNS = 12
+SPARE_ROWS = 6
 
 # CHECKS
 # points, for the taps and port, tie and repair buffers added after sizing

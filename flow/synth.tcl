@@ -50,10 +50,11 @@ puts $file "set_driving_cell $::env(ABC_DRIVER)"
 puts $file "set_load $::env(ABC_LOAD_FF)"
 close $file
 
-# ABC maps for delay first and recovers area only off the critical paths.
+# ABC maps for least delay, with no delay target (the script has no {D}), and recovers area only
+# off the critical paths.
 set abc_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
 setundef -zero
-abc -script $abc_script -D $::env(ABC_DELAY_PS) -constr $constraints {*}$liberty_args {*}$dont_use_args
+abc -script $abc_script -constr $constraints {*}$liberty_args {*}$dont_use_args
 opt_clean -purge
 
 # LOST FF ARCS
