@@ -4,7 +4,7 @@ SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: grade-description port-margins unit-paths revb revb-picture revb-timing revb-checks check-chain-order revb-bench-on-release revb-src revb-synth clock-tree eco routed_timing views check-views unit-picture pin-map check-x-rtl check-x check-scan-final check-scan-shift check-vectors chain-table check-clocks check-final power-sources check-power-sources signoff checks synth floorplan pdn ir_estimate scan place cts route route_timing finish timing check-floorplan check-scan early ci picture clean FORCE
+.PHONY: spare-src metal-src check-straps check-spares spare-checks metal-checks metal spare spare-synth metal-synth grade-description port-margins unit-paths revb revb-picture revb-timing revb-checks check-chain-order revb-bench-on-release revb-src revb-synth clock-tree eco routed_timing views check-views unit-picture pin-map check-x-rtl check-x check-scan-final check-scan-shift check-vectors chain-table check-clocks check-final power-sources check-power-sources signoff checks synth floorplan pdn ir_estimate scan place cts route route_timing finish timing check-floorplan check-scan early ci picture clean FORCE
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR = /tmp
@@ -13,6 +13,8 @@ export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 BUILD = build/flow
 RELEASE = build/flow
 REVB = build/revb
+SPARE = build/spare
+METAL = build/metal
 REPORTS = $(BUILD)/reports
 LOGS = $(BUILD)/logs
 STAMPS = $(BUILD)/stamps
@@ -98,7 +100,7 @@ $(BUILD)/lib/%.lib:
 	if [ -f $(LIB_DIR)/$*.lib.gz ]; then gunzip -c $(LIB_DIR)/$*.lib.gz > $@; else cp $(LIB_DIR)/$*.lib $@; fi
 
 # STAGE SETTINGS
-SYNTH_SETTINGS = THREADS DESIGN VT_FLAVORS MACRO_MASTER ABC_DELAY_PS DONT_USE SYNTH_DONT_USE LOST_ARC_CELLS
+SYNTH_SETTINGS = THREADS DESIGN VT_FLAVORS MACRO_MASTER DONT_USE SYNTH_DONT_USE LOST_ARC_CELLS
 FLOORPLAN_SETTINGS = THREADS MACRO_MASTER DIE_WIDTH DIE_HEIGHT UTILIZATION CORE_MARGIN SITE TAP_DISTANCE \
     MACRO_CHANNEL MACRO_PAIR_GAP MACRO_BANK_GAP MACRO_HALO CHANNEL_DENSITY \
     PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_GROUPS $(foreach group,$(PIN_GROUPS),PINS_$(group)) SCAN_CHAINS \
@@ -133,10 +135,10 @@ define stream_gds
 endef
 
 # RELEASE STAGES
-# Revision B's own checks run make with its build folder as BUILD. The release's stage rules
-# would then point into that folder, so they are left out there; its ECO stage makes the
-# database that those checks read.
-ifneq ($(BUILD),$(REVB))
+# The ECO configurations' own checks run make with their build folder as BUILD. The release's
+# stage rules would then point into that folder, so they are left out there; each ECO stage
+# makes the database that those checks read.
+ifeq ($(filter $(BUILD),$(REVB) $(SPARE) $(METAL)),)
 
 # SYNTHESIS
 synth: $(BUILD)/synth.v
@@ -481,7 +483,7 @@ check-scan: $(BUILD)/placed.odb
 	python3 checks/scan.py --def $(BUILD)/placed.def --lef $(CELL_LEFS) --placed
 
 check-scan-final: $(BUILD)/final.odb
-	python3 checks/scan.py --def $(BUILD)/final.def --lef $(CELL_LEFS)
+	python3 checks/scan.py --def $(BUILD)/final.def --lef $(CELL_LEFS) $(SCAN_CHECK_ARGS)
 
 # Shift through every chain of the routed netlist.
 check-scan-shift: $(BUILD)/final.odb
@@ -516,7 +518,7 @@ check-final: $(BUILD)/final.odb
 CLOCK_REPORTS = $(foreach mode,func bist,$(foreach corner,ss ff,$(REPORTS)/clocks_$(mode)_$(corner).txt))
 
 check-clocks: $(CLOCK_REPORTS)
-	python3 checks/clocks.py --reports $(REPORTS)
+	python3 checks/clocks.py --reports $(REPORTS) $(CLOCK_CHECK_ARGS)
 
 $(REPORTS)/clocks_%.txt: $(BUILD)/final.odb flow/clock_report.tcl $(SDC_FILES) | $(LIBRARIES)
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) DB=$< \
@@ -701,6 +703,211 @@ check-chain-order:
 	$(MAKE) --no-print-directory $(RELEASE)/views/$(DESIGN)_chains.txt
 	$(REVB_MAKE) $(REVB)/views/$(DESIGN)_chains.txt
 	python3 checks/chain_order.py --before $(CHAIN_ORDER_BEFORE) --after $(CHAIN_ORDER_AFTER)
+
+# METAL-PROGRAMMABLE IDS
+# The base (sorrento_str_spare) is release 1.1's sources with the strap patch, and the product
+# (sorrento_str_metal) revision B's patched copy with it. The strap values of each copy come from
+# the ID settings, written into the copy as a package.
+ID_SETTINGS = eco/ids.toml
+ID_VALUES = python3 flow/id_values.py
+copy_rtl = $(shell [ -f $(1)/design.json ] && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)/design.json)
+
+# folder, configuration, patches
+define patched_copy
+$(1)/stamps/src: $(3) $(ID_SETTINGS) flow/id_values.py $(REVB_COPIED) FORCE
+	$$(call stamp,)
+
+$(1)/design.json: $(1)/stamps/src
+	rm -rf $(1)/src
+	mkdir -p $(1)/src
+	cp -r design.json rtl tb tests $(1)/src/
+	for patch in $(3); do patch -p1 -d $(1)/src --no-backup-if-mismatch < $$$$patch; done
+	$(ID_VALUES) package --settings $(ID_SETTINGS) --config $(2) --out $(1)/src/rtl/str_id_values.sv
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2]; \
+	    d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
+	    json.dump(d, open(sys.argv[3], "w"), indent=2)' $(1)/src/design.json $(1)/src/ $(1)/design.json
+
+$(1)/stamps/synth: $(1)/stamps/src $(1)/design.json flow/synth.tcl FORCE
+	$$(call stamp,$(SYNTH_SETTINGS))
+
+$(1)/synth.v: $(1)/stamps/synth | $(LIBRARIES)
+	@mkdir -p $(1)/reports $(1)/logs
+	BUILD=$(1) REPORTS=$(1)/reports RTL_FILES="$$(call copy_rtl,$(1))" yosys -q -l $(1)/logs/synth.log -c flow/synth.tcl
+	grep -E " cells$$$$|Chip area" $(1)/reports/synth_stat.txt
+endef
+$(eval $(call patched_copy,$(SPARE),$(DESIGN)_spare,eco/strap.patch))
+$(eval $(call patched_copy,$(METAL),$(DESIGN)_metal,eco/rtl.patch eco/tb.patch eco/strap.patch))
+
+spare-src: $(SPARE)/design.json
+metal-src: $(METAL)/design.json
+spare-synth: $(SPARE)/synth.v
+metal-synth: $(METAL)/synth.v
+
+# BASE STAGE
+# The base is an ECO on release 1.1's finished database, run beside revision B's: the cones that
+# the straps change, copied from the base's netlist with the straps under their own names; the
+# spare groups; revision B's hold steps with its margin; the incremental route and fill. Its
+# sessions name what they add with the prefix base.
+SPARE_REPORTS = $(SPARE)/reports
+SPARE_LOGS = $(SPARE)/logs
+SPARE_STAMPS = $(SPARE)/stamps
+SPARE_MAKE = ECO_PREFIX=base BUILD=$(SPARE)
+STRAP_CELLS = ^u_(tap|apb)\.g_\w+\\\[\d+\\\]\.u_strap\.u_(high|low)$$
+SPARE_SETTINGS = $(REVB_SETTINGS) MACRO_MASTER MACRO_HALO FIRST_VT SPARE_COLUMNS SPARE_ROWS
+export SPARE_COLUMNS SPARE_ROWS
+
+$(SPARE)/routed.odb: $(RELEASE)/final.odb
+	@mkdir -p $(@D) $(SPARE_LOGS) $(SPARE_REPORTS)
+	cp $< $@
+
+$(SPARE_STAMPS)/extract: $(SPARE)/routed.odb flow/eco_extract.tcl FORCE
+	$(call stamp,THREADS)
+
+$(SPARE)/routed.spef: $(SPARE_STAMPS)/extract
+	BUILD=$(SPARE) $(OPENROAD) -log $(SPARE_LOGS)/extract.log flow/eco_extract.tcl
+
+$(SPARE)/cones.txt: $(RELEASE)/synth.v $(SPARE)/synth.v flow/revb_cones.py | $(LIBRARIES)
+	python3 flow/revb_cones.py --old $(RELEASE)/synth.v --new $(SPARE)/synth.v --liberty $(LIBERTY_SS) $(MACRO_LIBERTY) \
+	    --prefix base --kept '$(STRAP_CELLS)' --out $@
+
+$(SPARE_STAMPS)/patch: $(SPARE)/routed.odb $(SPARE)/cones.txt flow/revb_patch.tcl flow/revb_edit.tcl FORCE
+	$(call stamp,$(SPARE_SETTINGS))
+
+$(SPARE)/patched.odb: $(SPARE_STAMPS)/patch
+	$(SPARE_MAKE) START_DB=$(SPARE)/routed.odb OUT_DB=$@ PLAN=$(SPARE)/cones.txt REMOVED_CELLS=$(SPARE_REPORTS)/removed_cells.txt \
+	    REMOVED_NETS=$(SPARE_REPORTS)/removed_nets.txt $(OPENROAD) -log $(SPARE_LOGS)/patch.log flow/revb_patch.tcl
+	grep "base: summary" $(SPARE_LOGS)/patch.log
+
+$(SPARE_STAMPS)/spares: $(SPARE)/patched.odb flow/spare_cells.tcl flow/revb_edit.tcl FORCE
+	$(call stamp,$(SPARE_SETTINGS))
+
+$(SPARE)/spares.odb: $(SPARE_STAMPS)/spares
+	$(SPARE_MAKE) IN_DB=$(SPARE)/patched.odb OUT_DB=$@ $(OPENROAD) -log $(SPARE_LOGS)/spares.log flow/spare_cells.tcl
+	grep "base: summary" $(SPARE_LOGS)/spares.log
+
+SPARE_BEFORE_swap_func = spares
+SPARE_BEFORE_swap_bist = swap_func
+SPARE_BEFORE_swap_shift = swap_bist
+SPARE_BEFORE_swap_capture = swap_shift
+SPARE_BEFORE_delay_func = swap_capture
+SPARE_BEFORE_delay_bist = delay_func
+SPARE_BEFORE_delay_shift = delay_bist
+SPARE_BEFORE_delay_capture = delay_shift
+
+define spare_hold_stage
+$(SPARE_STAMPS)/$(1)_$(2): $(SPARE)/$(SPARE_BEFORE_$(1)_$(2)).odb $(SPARE)/routed.spef flow/$(3) flow/revb_edit.tcl \
+    flow/platform.tcl $(SDC_FILES) FORCE
+	$$(call stamp,$(SPARE_SETTINGS))
+
+$(SPARE)/$(1)_$(2).odb: $(SPARE_STAMPS)/$(1)_$(2) | $(LIBRARIES)
+	$(SPARE_MAKE) MODE=$(2) IN_DB=$(if $(filter swap,$(1)),,$(SPARE)/)$(SPARE_BEFORE_$(1)_$(2)).odb \
+	    OUT_DB=$(if $(filter swap,$(1)),,$(SPARE)/)$(1)_$(2).odb SPEF=$(SPARE)/routed.spef \
+	    ECO_HOLD_MARGIN=$(REVB_HOLD_MARGIN) $(OPENROAD) -log $(SPARE_LOGS)/$(1)_$(2).log flow/$(3)
+	grep -h -E "^$(2):? +(before|repaired|threshold)|base: $(2): delay cells" $(SPARE_LOGS)/$(1)_$(2).log
+endef
+$(foreach mode,$(MODES),$(eval $(call spare_hold_stage,swap,$(mode),eco.tcl)))
+$(foreach mode,$(MODES),$(eval $(call spare_hold_stage,delay,$(mode),revb_delay.tcl)))
+
+$(SPARE_STAMPS)/route: $(SPARE)/delay_capture.odb flow/revb_route.tcl flow/revb_edit.tcl flow/route_retry.tcl FORCE
+	$(call stamp,THREADS VT_FLAVORS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER)
+
+$(SPARE)/final.odb: $(SPARE_STAMPS)/route | $(LIBRARIES)
+	$(SPARE_MAKE) IN_DB=$(SPARE)/delay_capture.odb OUT_DB=$@ NET_LIST=$(SPARE_REPORTS)/rerouted_nets.txt REPORTS=$(SPARE_REPORTS) \
+	    $(OPENROAD) -log $(SPARE_LOGS)/route.log flow/revb_route.tcl
+	cp $(RELEASE)/reports/scan_chains.txt $(SPARE_REPORTS)/scan_chains.txt
+
+$(SPARE_REPORTS)/wires.txt: $(SPARE)/final.odb checks/eco_wires.py
+	python3 checks/eco_wires.py --before $(SPARE)/routed.def --after $(SPARE)/final.def \
+	    --rerouted $(SPARE_REPORTS)/rerouted_nets.txt --removed $(SPARE_REPORTS)/removed_nets.txt \
+	    --reworked $(SPARE_REPORTS)/reworked_nets.txt > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	mv $@.new $@
+	tail -4 $@
+
+$(SPARE)/final.gds: $(SPARE)/final.odb
+	$(call stream_gds,$(SPARE),$(SPARE_LOGS))
+
+spare: $(SPARE)/final.gds $(SPARE_REPORTS)/wires.txt
+
+# METAL STAGE
+# The product is a metal-only stage on the base's finished database: the straps whose value
+# differs between the two ID settings move to their other tie cell, and only their nets are
+# routed, in a scratch session that holds every other wire. No cell or fill cell changes.
+METAL_REPORTS = $(METAL)/reports
+METAL_LOGS = $(METAL)/logs
+METAL_STAMPS = $(METAL)/stamps
+METAL_MAKE = ECO_PREFIX=metal BUILD=$(METAL)
+
+$(METAL)/start.odb: $(SPARE)/final.odb
+	@mkdir -p $(@D) $(METAL_LOGS) $(METAL_REPORTS)
+	cp $< $@
+
+$(METAL)/changes.txt: $(ID_SETTINGS) flow/id_values.py
+	@mkdir -p $(@D)
+	$(ID_VALUES) changes --settings $(ID_SETTINGS) --config $(DESIGN)_spare --to $(DESIGN)_metal --out $@
+	cat $@
+
+$(METAL_STAMPS)/patch: $(METAL)/start.odb $(METAL)/changes.txt flow/metal_patch.tcl flow/revb_edit.tcl FORCE
+	$(call stamp,)
+
+$(METAL)/patched.odb: $(METAL_STAMPS)/patch
+	$(METAL_MAKE) START_DB=$(METAL)/start.odb OUT_DB=$@ CHANGES=$(METAL)/changes.txt NET_LIST=$(METAL_REPORTS)/rerouted_nets.txt \
+	    $(OPENROAD) -log $(METAL_LOGS)/patch.log flow/metal_patch.tcl
+
+$(METAL_STAMPS)/route: $(METAL)/patched.odb flow/metal_route.tcl flow/revb_edit.tcl FORCE
+	$(call stamp,THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER)
+
+$(METAL)/routes.txt: $(METAL_STAMPS)/route
+	$(METAL_MAKE) IN_DEF=$(METAL)/patched.def NET_LIST=$(METAL_REPORTS)/rerouted_nets.txt ROUTES=$@ REPORTS=$(METAL_REPORTS) \
+	    $(OPENROAD) -log $(METAL_LOGS)/route.log flow/metal_route.tcl
+
+$(METAL)/final.odb: $(METAL)/routes.txt flow/metal_finish.tcl | $(LIBRARIES)
+	$(METAL_MAKE) IN_DB=$(METAL)/patched.odb OUT_DB=$@ ROUTES=$< NET_LIST=$(METAL_REPORTS)/rerouted_nets.txt \
+	    $(OPENROAD) -log $(METAL_LOGS)/finish.log flow/metal_finish.tcl
+	cp $(SPARE_REPORTS)/scan_chains.txt $(METAL_REPORTS)/scan_chains.txt
+
+# Every net but the moved ones keeps the base's wire exactly; the router may rework none.
+$(METAL_REPORTS)/wires.txt: $(METAL)/final.odb checks/eco_wires.py
+	python3 checks/eco_wires.py --before $(SPARE)/final.def --after $(METAL)/final.def \
+	    --rerouted $(METAL_REPORTS)/rerouted_nets.txt > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	mv $@.new $@
+	tail -4 $@
+
+$(METAL)/final.gds: $(METAL)/final.odb
+	$(call stream_gds,$(METAL),$(METAL_LOGS))
+
+metal: $(METAL)/final.gds $(METAL_REPORTS)/wires.txt
+
+# RELEASE 1.4 OWN CHECKS
+# The release's own checks on the base's and the product's layouts, through make with their
+# build folders, copies and IDCODEs, and the strap and spare checks. Spare flops are tied and
+# unclocked, in no chain, and the scan and clock checks are told their names.
+SPARE_FLOPS = spare_g[0-9]+_flop
+STRAP_CONFIG = $(DESIGN)
+check-straps: $(BUILD)/final.odb
+	@mkdir -p $(CHECK_DIR)
+	$(ID_VALUES) straps --settings $(ID_SETTINGS) --config $(STRAP_CONFIG) --out $(CHECK_DIR)/straps.txt
+	python3 checks/straps.py --straps $(CHECK_DIR)/straps.txt --lef $(TECH_LEF) $(CELL_LEFS) --netlist $(BUILD)/synth.v
+	python3 checks/straps.py --straps $(CHECK_DIR)/straps.txt --lef $(TECH_LEF) $(CELL_LEFS) --netlist $(BUILD)/final.v
+	python3 checks/straps.py --straps $(CHECK_DIR)/straps.txt --lef $(TECH_LEF) $(CELL_LEFS) --def $(BUILD)/final.def
+
+check-spares: $(BUILD)/final.odb
+	python3 checks/spares.py --def $(BUILD)/final.def --lef $(TECH_LEF) $(CELL_LEFS)
+
+ECO_OWN_CHECKS = check-final check-scan-final check-scan-shift check-vectors check-views check-x-rtl check-x check-clocks \
+    check-straps check-spares
+eco_make = $(MAKE) --no-print-directory BUILD=$(1) CHECK_DIR=$(1)/checks XCHECK=$(1)/src/tests/xcheck/run.py \
+    STRAP_CONFIG=$(DESIGN)_$(2) SCAN_CHECK_ARGS='--spare-flops $(SPARE_FLOPS)' CLOCK_CHECK_ARGS='--spare $(SPARE_FLOPS)/CLK' \
+    IDCODE=$$($(ID_VALUES) idcode --settings $(ID_SETTINGS) --config $(DESIGN)_$(2) --rtl $(1)/src/rtl/str_jtag_tap.sv)
+
+spare-checks: $(SPARE)/design.json
+	status=0; for target in $(ECO_OWN_CHECKS); do \
+	    $(call eco_make,$(SPARE),spare) $$target || { echo "FAILED: base $$target"; status=1; }; \
+	done; exit $$status
+
+metal-checks: $(METAL)/design.json
+	status=0; for target in $(ECO_OWN_CHECKS); do \
+	    $(call eco_make,$(METAL),metal) $$target || { echo "FAILED: product $$target"; status=1; }; \
+	done; exit $$status
 
 # THE 1,250 MHZ GRADE
 # Revision B's sources with the grade's design description and constraints, built by the

@@ -82,7 +82,9 @@ def main():
     parser.add_argument("--reports", required=True, help="folder with clocks_MODE_CORNER.txt")
     parser.add_argument("--insertion", type=float, default=INSERTION_PS, help="ps")
     parser.add_argument("--skew", type=float, default=SKEW_PS, help="ps")
+    parser.add_argument("--spare", help="pattern of the clock pins of spare flops, which are tied and unclocked")
     args = parser.parse_args()
+    spare = re.compile(args.spare) if args.spare else None
 
     misses = 0
 
@@ -117,7 +119,14 @@ def main():
         sram = report.summary.get((CLOCK, "sram"), (0,))[0]
         judge(sram == MACROS, f"{label} {CLOCK} SRAM clock pins: {sram} of {MACROS}")
         for kind, pins in sorted(report.lost.items()):
-            judge(False, f"{label}: {len(pins)} clock pins {kind.lower()}, first {pins[0]}")
+            spares = [pin for pin in pins if kind == "UNCLOCKED" and spare and spare.fullmatch(pin)]
+            others = [pin for pin in pins if pin not in spares]
+            if spares:
+                print(f"INFO {label}: {len(spares)} spare flop clock pins tied and unclocked")
+            if others:
+                judge(False, f"{label}: {len(others)} clock pins {kind.lower()}, first {others[0]}")
+        if spare and not any(spare.fullmatch(pin) for pin in report.lost.get("UNCLOCKED", [])):
+            judge(False, f"{label}: no unclocked spare flop clock pin matches {args.spare}")
         if (CLOCK, "registers") not in report.summary:
             continue
         count, first, last, skew, slew = report.summary[CLOCK, "registers"]

@@ -379,6 +379,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--stitch-limit", type=float, default=3.0,
                         help="largest stitch wire, in percent of the routed signal wire")
+    parser.add_argument("--spare-flops", help="pattern of spare scan flops, which must stay out of the chains")
     parser.add_argument("--placed", action="store_true",
                         help="placed DEF: judge the chains alone, since the wire share needs routing")
     args = parser.parse_args()
@@ -392,10 +393,17 @@ def main():
     scan_flops = sorted(name for name, master in design.master.items() if master.startswith("SDFH"))
     if not scan_flops:
         sys.exit("FAIL: no SDFH flops")
+    spare_pattern = re.compile(args.spare_flops) if args.spare_flops else None
+    spares = [flop for flop in scan_flops if spare_pattern and spare_pattern.fullmatch(flop)]
+    if spare_pattern and not spares:
+        errors.append(f"no spare flop matches {args.spare_flops}")
+    scan_flops = [flop for flop in scan_flops if flop not in spares]
     domain = {}
-    for flop in scan_flops:
+    for flop in scan_flops + spares:
         clock = design.net_of.get((flop, "CLK"))
         domain[flop] = design.root(clock, "clock") if clock else None
+        if flop in spares:
+            continue
         if domain[flop] is None:
             errors.append(f"{flop}: clock has no root port")
         enable = design.net_of.get((flop, "SE"))
@@ -447,6 +455,15 @@ def main():
     for flop in scan_flops:
         if seen[flop] != 1:
             errors.append(f"{flop}: in {seen[flop]} chains")
+    for flop in spares:
+        if seen[flop]:
+            errors.append(f"spare {flop}: in {seen[flop]} chains")
+        for pin in ("SE", "SI"):
+            net = design.net_of.get((flop, pin))
+            if net is not None and design.root(net, "data") == "scan_en":
+                errors.append(f"spare {flop}: {pin} on scan_en")
+    if spares:
+        print(f"spare flops {len(spares)}, in no chain")
     if max(lengths) - min(lengths) > 1:
         errors.append(f"chain lengths {min(lengths)} to {max(lengths)}")
     left_out = sorted(name for name, master in design.master.items()

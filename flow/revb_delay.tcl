@@ -46,7 +46,7 @@ edit_start
 # DELAY CELLS
 set added {}
 set refused {}
-set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] revb_hold_*]]
+set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] ${eco_prefix}_hold_*]]
 foreach pin [short_endpoints] {
     set name [get_full_name $pin]
     if {[get_property $pin is_port]} {
@@ -55,12 +55,12 @@ foreach pin [short_endpoints] {
     }
     set before [endpoint_slack $pin min ff]
     set net [get_nets -of_objects $pin]
-    set cell_name revb_hold_$index
+    set cell_name ${eco_prefix}_hold_$index
     set iterm [sta::sta_to_db_pin $pin]
     lassign [pin_center $iterm] x y
     set units [expr {double([$block getDbUnitsPerMicron])}]
     insert_buffer -buffer_cell $delay_cell -net $net -load_pins [list $pin] -buffer_name $cell_name \
-        -net_name revb_hold_net_$index -location [list [expr {$x / $units}] [expr {$y / $units}]]
+        -net_name ${eco_prefix}_hold_net_$index -location [list [expr {$x / $units}] [expr {$y / $units}]]
     incr index
     # The buffer is found as the new driver of the pin, since the tool may add to the name given.
     set cell_name [[$block findInst [driver_of [$iterm getNet]]] getName]

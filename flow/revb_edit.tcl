@@ -1,15 +1,18 @@
-# Revision B: the edit steps that the patch and the hold stage share, sourced by both.
+# ECO edit steps that the patch, spare and hold stages share, sourced by each. ECO_PREFIX names
+# the stage in messages and in the names of what it adds (revb for revision B).
 # An edit starts from a record of every cell's place and every net's pins, puts new cells in
 # room that only fill cells give up while every other cell is LOCKED, and ends by taking the
 # wires off the nets whose pins changed, between the two incremental global route calls.
 
+set eco_prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "revb"}]
+
 proc note {text} {
-    puts "revb: $text"
+    puts "$::eco_prefix: $text"
 }
 
 proc must {object what} {
     if {$object eq "NULL" || $object eq ""} {
-        error "revb: $what not found"
+        error "$::eco_prefix: $what not found"
     }
     return $object
 }
@@ -189,9 +192,13 @@ proc empty_sites {} {
     return $rows
 }
 
-proc place_new {new_insts {freed {}}} {
+# Options: given targets (name to x y), which replace the computed ones; pairs (name to the cell
+# that abuts it on the right, placed with it); regions (name to x0 y0 x1 y1 that the cell must
+# stay in); keep-out boxes that no new cell may overlap.
+proc place_new {new_insts {freed {}} {given {}} {pairs {}} {regions {}} {keepouts {}}} {
     global block start_cells start_status
-    set target [targets $new_insts]
+    set target [dict merge [targets $new_insts] $given]
+    set partners [dict values $pairs]
     set units [expr {double([$block getDbUnitsPerMicron])}]
     set row_orient [dict create]
     set site_width 0
@@ -204,11 +211,18 @@ proc place_new {new_insts {freed {}}} {
     set fill_removed {}
     foreach inst $new_insts {
         set name [$inst getName]
+        if {[lsearch -exact $partners $inst] >= 0} continue
         if {![dict exists $target $name]} {
-            error "revb: new cell $name has no placed neighbour"
+            error "$::eco_prefix: new cell $name has no placed neighbour"
         }
         lassign [dict get $target $name] tx ty
         set width [[$inst getMaster] getWidth]
+        set partner [expr {[dict exists $pairs $name] ? [dict get $pairs $name] : ""}]
+        if {$partner ne ""} {
+            set own_width $width
+            incr width [[$partner getMaster] getWidth]
+        }
+        set region [expr {[dict exists $regions $name] ? [dict get $regions $name] : {}}]
         # Two sites of fill are kept on each side where the room allows, so that the new cell's pins
         # do not abut a placed neighbour whose pins the route already reaches.
         set best {}
@@ -220,9 +234,22 @@ proc place_new {new_insts {freed {}}} {
                 foreach run $list {
                     set x0 [expr {[lindex $run 0 0] + $gap}]
                     set x1 [expr {[lindex $run end 1] - $gap}]
+                    if {[llength $region]} {
+                        lassign $region rx0 ry0 rx1 ry1
+                        if {$y < $ry0 || $y + $row_height > $ry1} {
+                            incr index
+                            continue
+                        }
+                        set x0 [expr {$x0 + max(0, ($rx0 - $x0 + $site_width - 1) / $site_width) * $site_width}]
+                        set x1 [expr {min($x1, $rx1)}]
+                    }
                     if {$x1 - $x0 >= $width} {
                         set x [expr {min(max($tx - $width / 2, $x0), $x1 - $width)}]
                         set x [expr {$x0 + (($x - $x0) / $site_width) * $site_width}]
+                        if {[overlaps_any $x $y [expr {$x + $width}] [expr {$y + $row_height}] $keepouts]} {
+                            incr index
+                            continue
+                        }
                         set cost [expr {abs($x + $width / 2 - $tx) + $dy}]
                         if {![llength $best] || $cost < [lindex $best 0]} {
                             set best [list $cost $y $index $x]
@@ -234,7 +261,7 @@ proc place_new {new_insts {freed {}}} {
             if {[llength $best]} break
         }
         if {![llength $best]} {
-            error "revb: no room for $name within 8 rows of its target"
+            error "$::eco_prefix: no room for $name within 8 rows of its target"
         }
         lassign $best cost y index x
         set list [dict get $runs $y]
@@ -268,6 +295,13 @@ proc place_new {new_insts {freed {}}} {
         $inst setPlacementStatus PLACED
         note [format "cell placed %s at %.3f %.3f um, %.2f um from its target" $name [expr {$x / $units}] \
             [expr {$y / $units}] [expr {$cost / $units}]]
+        if {$partner ne ""} {
+            $partner setOrient [dict get $row_orient $y]
+            $partner setLocation [expr {$x + $own_width}] $y
+            $partner setPlacementStatus PLACED
+            note [format "cell placed %s at %.3f %.3f um, beside %s" [$partner getName] \
+                [expr {($x + $own_width) / $units}] [expr {$y / $units}] $name]
+        }
     }
     note "fill cells taken out for new cells: [llength $fill_removed]"
 
@@ -295,10 +329,20 @@ proc place_new {new_insts {freed {}}} {
         }
     }
     if {$moved} {
-        error "revb: $moved cells of the start database moved"
+        error "$::eco_prefix: $moved cells of the start database moved"
     }
     global_connect
     return $fill_removed
+}
+
+proc overlaps_any {x0 y0 x1 y1 boxes} {
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # TOUCHED NETS

@@ -1,4 +1,5 @@
-# Revision B, functional patch on a copy of release 1.1's finished database.
+# Functional patch of an ECO on a copy of release 1.1's finished database (revision B, or the
+# ID straps of the base).
 # The plan of flow/revb_cones.py names the endpoints whose function changed and the cells of
 # their new cones. The cones are built from revision B's netlist and joined to the release's
 # registers and ports by name; the gates that the change leaves without loads are removed; the
@@ -24,19 +25,19 @@ foreach line [split [read $plan_file] \n] {
 close $plan_file
 
 # A plan reference as a net of the database: a register or macro output, an input port, a tie
-# cell, or a net of the new cones.
+# cell, a kept cell's output, or a net of the new cones.
 set new_nets [dict create]
 set new_insts {}
 set ties 0
 proc reference {words} {
-    global block db new_nets new_insts ties
+    global block db new_nets new_insts ties eco_prefix
     switch -- [lindex $words 0] {
         reg {
             set inst [must [$block findInst [lindex $words 1]] "register [lindex $words 1]"]
             set iterm [must [$inst findITerm [lindex $words 2]] "pin [lindex $words 1]/[lindex $words 2]"]
             set net [$iterm getNet]
             if {$net eq "NULL"} {
-                error "revb: [lindex $words 1]/[lindex $words 2] drives no net"
+                error "$eco_prefix: [lindex $words 1]/[lindex $words 2] drives no net"
             }
             return $net
         }
@@ -46,12 +47,20 @@ proc reference {words} {
         }
         tie {
             set master [must [$db findMaster [lindex $words 1]] "cell [lindex $words 1]"]
-            set inst [odb::dbInst_create $block $master revb_tie_[incr ties]]
+            set inst [odb::dbInst_create $block $master ${eco_prefix}_tie_[incr ties]]
             lappend new_insts $inst
-            set net [odb::dbNet_create $block revb_tie_net_$ties]
+            set net [odb::dbNet_create $block ${eco_prefix}_tie_net_$ties]
             set output [lindex [lmap mterm [$master getMTerms] {expr {[$mterm getIoType] eq "OUTPUT" ? $mterm : [continue]}}] 0]
             [$inst findITerm [$output getName]] connect $net
             return $net
+        }
+        kept {
+            set inst [must [$block findInst [lindex $words 1]] "kept cell [lindex $words 1]"]
+            set iterm [must [$inst findITerm [lindex $words 2]] "pin [lindex $words 1]/[lindex $words 2]"]
+            if {[$iterm getNet] eq "NULL"} {
+                $iterm connect [odb::dbNet_create $block ${eco_prefix}_kept_net_[incr ties]]
+            }
+            return [$iterm getNet]
         }
         net {
             set name [lindex $words 1]
@@ -61,7 +70,7 @@ proc reference {words} {
             return [dict get $new_nets $name]
         }
     }
-    error "revb: cannot read the reference '$words'"
+    error "$eco_prefix: cannot read the reference '$words'"
 }
 
 # ENDPOINTS
@@ -88,7 +97,7 @@ foreach words $plan {
         set net [$bterm getNet]
         set ref [lrange $words 3 end]
         if {[lindex $ref 0] ne "net" || [dict exists $new_nets [lindex $ref 1]]} {
-            error "revb: port $name needs a net of its own in the plan"
+            error "$eco_prefix: port $name needs a net of its own in the plan"
         }
         foreach iterm [$net getITerms] {
             if {[$iterm getIoType] eq "OUTPUT"} {
@@ -101,13 +110,29 @@ foreach words $plan {
     }
 }
 
+# KEPT CELLS
+# Cells that the plan adds under their own names (the straps' tie cells), each pair side by side.
+set kept_insts {}
+foreach words $plan {
+    if {[lindex $words 0] ne "keep"} continue
+    lassign $words - name master_name
+    set master [must [$db findMaster $master_name] "cell $master_name"]
+    if {[$block findInst $name] ne "NULL"} {
+        error "$eco_prefix: a cell named $name exists already"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    lappend kept_insts $inst
+    lappend new_insts $inst
+    note "cell added $name $master_name (kept)"
+}
+
 # CELLS
 foreach words $plan {
     if {[lindex $words 0] ne "cell"} continue
     lassign $words - name master_name source
     set master [must [$db findMaster $master_name] "cell $master_name"]
     if {[$block findInst $name] ne "NULL"} {
-        error "revb: a cell named $name exists already"
+        error "$eco_prefix: a cell named $name exists already"
     }
     lappend new_insts [odb::dbInst_create $block $master $name]
     note "cell added $name $master_name (revision B's $source)"
@@ -119,11 +144,40 @@ foreach words $plan {
     $iterm connect [reference [lrange $words 3 end]]
 }
 foreach inst $new_insts {
+    set kept [expr {[lsearch -exact $kept_insts $inst] >= 0}]
     foreach iterm [$inst getITerms] {
+        if {$kept && [$iterm getIoType] eq "OUTPUT"} continue
         if {[$iterm getNet] eq "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-            error "revb: [$inst getName]/[[$iterm getMTerm] getName] is left open"
+            error "$eco_prefix: [$inst getName]/[[$iterm getMTerm] getName] is left open"
         }
     }
+}
+
+# A kept pair is placed as one: the cell that drives a net first, its open partner abutting it.
+set pairs [dict create]
+foreach inst $kept_insts {
+    set driven 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+            set driven 1
+        }
+    }
+    if {!$driven} continue
+    set stem [string range [$inst getName] 0 [string last . [$inst getName]]-1]
+    set partner {}
+    foreach other $kept_insts {
+        set other_name [$other getName]
+        if {$other ne $inst && [string range $other_name 0 [string last . $other_name]-1] eq $stem} {
+            lappend partner $other
+        }
+    }
+    if {[llength $partner] != 1} {
+        error "$eco_prefix: kept cell [$inst getName] has [llength $partner] partners"
+    }
+    dict set pairs [$inst getName] [lindex $partner 0]
+}
+if {2 * [dict size $pairs] != [llength $kept_insts]} {
+    error "$eco_prefix: [llength $kept_insts] kept cells make [dict size $pairs] pairs"
 }
 
 # DEAD GATES
@@ -192,12 +246,12 @@ while {[llength $work]} {
 foreach name $lost_nets {
     set net [$block findNet $name]
     if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
-        error "revb: net $name is left with a single pin"
+        error "$eco_prefix: net $name is left with a single pin"
     }
 }
 
 # PLACEMENT
-set fill_removed [place_new $new_insts $freed]
+set fill_removed [place_new $new_insts $freed {} $pairs]
 check_placement -verbose
 
 # TOUCHED NETS

@@ -1,4 +1,4 @@
-# Revision B, incremental route and finish.
+# Incremental route and finish of an ECO.
 # Every net keeps its wire or its guide, and the nets that the edits left without a wire are
 # routed. If the router stops on a pin without an access point (DRT-1231) on a net that the
 # edits did not touch, the wires of that cell's nets are taken off too and the route runs again.
@@ -18,7 +18,7 @@ proc unrouted {} {
         if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
         if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
         if {[llength [$net getGuides]] == 0} {
-            error "revb: net [$net getName] has neither a wire nor a guide"
+            error "$eco_prefix: net [$net getName] has neither a wire nor a guide"
         }
         lappend names [$net getName]
     }
@@ -29,9 +29,9 @@ set routes [unrouted]
 note "nets to route: [llength $routes]"
 
 # DETAILED ROUTE
-set routes [route_with_retries $routes $::env(REPORTS)/revb_drc revb:]
+set routes [route_with_retries $routes $::env(REPORTS)/${eco_prefix}_drc $eco_prefix:]
 if {![design_is_routed]} {
-    error "revb: unrouted nets remain after the route"
+    error "$eco_prefix: unrouted nets remain after the route"
 }
 set list_file [open $::env(NET_LIST) w]
 puts $list_file [join [lsort -unique $routes] \n]
@@ -39,7 +39,7 @@ close $list_file
 
 # ANTENNAS
 if {[repair_antennas]} {
-    detailed_route -output_drc $::env(REPORTS)/revb_drc_antenna.rpt -verbose 1
+    detailed_route -output_drc $::env(REPORTS)/${eco_prefix}_drc_antenna.rpt -verbose 1
 }
 check_antennas
 
@@ -51,12 +51,12 @@ foreach vt $::env(VT_FLAVORS) {
     set tag [string range $vt 0 end-2]
     lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
-filler_placement -prefix REVB_FILL_ $fillers
+filler_placement -prefix [string toupper $eco_prefix]_FILL_ $fillers
 global_connect
 check_placement -verbose
 set fill 0
 foreach inst [$block getInsts] {
-    if {[string match REVB_FILL_* [$inst getName]]} {
+    if {[string match [string toupper $eco_prefix]_FILL_* [$inst getName]]} {
         note "fill added [$inst getName] [[$inst getMaster] getName]"
         incr fill
     }
@@ -65,7 +65,7 @@ note "fill cells added: $fill"
 
 # CHECKS
 if {![design_is_routed]} {
-    error "revb: unrouted nets remain"
+    error "$eco_prefix: unrouted nets remain"
 }
 check_power_grid -net VDD
 check_power_grid -net VSS
