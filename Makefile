@@ -4,7 +4,7 @@ SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: spare-src metal-src check-straps check-spares spare-checks metal-checks metal spare spare-synth metal-synth grade-description port-margins unit-paths revb revb-picture revb-timing revb-checks check-chain-order revb-bench-on-release revb-src revb-synth clock-tree eco routed_timing views check-views unit-picture pin-map check-x-rtl check-x check-scan-final check-scan-shift check-vectors chain-table check-clocks check-final power-sources check-power-sources signoff checks synth floorplan pdn ir_estimate scan place cts route route_timing finish timing check-floorplan check-scan early ci picture clean FORCE
+.PHONY: strap-table spare-src metal-src check-straps check-spares spare-checks metal-checks metal spare spare-synth metal-synth grade-description port-margins unit-paths revb revb-picture revb-timing revb-checks check-chain-order revb-bench-on-release revb-src revb-synth clock-tree eco routed_timing views check-views unit-picture pin-map check-x-rtl check-x check-scan-final check-scan-shift check-vectors chain-table check-clocks check-final power-sources check-power-sources signoff checks synth floorplan pdn ir_estimate scan place cts route route_timing finish timing check-floorplan check-scan early ci picture clean FORCE
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR = /tmp
@@ -737,6 +737,10 @@ $(1)/synth.v: $(1)/stamps/synth | $(LIBRARIES)
 endef
 $(eval $(call patched_copy,$(SPARE),$(DESIGN)_spare,eco/strap.patch))
 $(eval $(call patched_copy,$(METAL),$(DESIGN)_metal,eco/rtl.patch eco/tb.patch eco/strap.patch))
+
+# The strap table of the test description is generated from the ID settings and committed.
+strap-table:
+	$(ID_VALUES) table --settings $(ID_SETTINGS) --config $(DESIGN)_spare --to $(DESIGN)_metal --out doc/test_straps.rst
 
 spare-src: $(SPARE)/design.json
 metal-src: $(METAL)/design.json

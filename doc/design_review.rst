@@ -237,3 +237,90 @@ before its build. Its four findings and the runs that cover them:
      - sign-off's hold at FF in every mode on the grade: +5.9 ps (func, shift, capture) and
        +7.9 ps (bist), goal passes, after 292 swaps and 13 delay cells; 127 SLVT cells, no
        flop or latch among them (signoff-5)
+
+Metal-programmable IDs and spare cells
+--------------------------------------
+
+The plan for release 1.4 (the base sorrento_str_spare, a full-layer ECO on release 1.1 with ID
+straps and spare groups, and the product sorrento_str_metal, a metal-only stage on the base that
+sets revision B's IDs) was reviewed before its build, with the requirements and the released
+layouts' figures. Its five findings were fixed in the plan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - M-1
+     - serious
+     - A compare of the base's and the product's GDS below Metal2 fails on every strap change,
+       since setting a bit lands its net on the other tie cell's Metal1 pin, which needs a new
+       Via1 and may need a Metal1 change.
+     - No own GDS compare. Sign-off's ``[frozen]`` base_layers on the product is the metal-only
+       check, and every metal and via layer may change.
+     - sign-off's frozen group on sorrento_str_metal
+   * - M-2
+     - serious
+     - A rerun with the chip's manufacturer code (0x00E, say) gives IDCODE 0x2535201D, while
+       the equivalence reference, the locked bench and the tester vector expect 0x25352001.
+     - One ID settings file, read by the strap values of each patched copy, by the metal stage
+       and by the tester vectors. A JEDEC rerun is a configuration of its own, with
+       ``[frozen]`` against the same base and the bench's expected IDs changed (integration
+       notes). This release does not run it.
+     - tester vectors on the base's and the product's final netlists (check-vectors)
+   * - M-3
+     - medium
+     - Spares kept out of the macro channels leave the middle bank's SRAM wrapper registers 20
+       to 25 um from any group, on the read path with the BIST muxes.
+     - One group in each macro channel at each bank boundary, off the pin-access tracks.
+     - spare-cell check on the base's layout (check-spares)
+   * - M-4
+     - medium
+     - A plain DFF spare taken into use leaves the block without full scan.
+     - The spare flop is the chains' own scan master, with D, SI, SE and the clock pin tied.
+     - spare-cell check on the base's layout (check-spares)
+   * - M-5
+     - medium
+     - Without a configuration of its own, the base's full-layer changes would hide behind the
+       product's ``[frozen]`` against it (0 moved, 4 nets).
+     - The base is sorrento_str_spare, with release 1.1's limits and bench and ``[frozen]``
+       against release 1.1's finished database.
+     - sign-off on sorrento_str_spare
+
+The strap patch was then reviewed on its own, before the base stage was run, by a reviewer who
+had the requirements, the plan and the patch. The reviewer applied it to both copies, ran
+Verilator lint, synthesis, the four-state check and Yosys equivalence of the TAP and APB units,
+and found no serious or medium fault. The three minor findings were fixed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S-1
+     - minor
+     - The strap fields of IDCODE_VALUE and the low byte of BLOCK_ID stay in the copies but reach
+       no output, so a reader can take the RTL constant for the silicon's value.
+     - Comments at both straps say which bits are used and that the ID settings give the rest.
+     - tester vectors and the bench on gates read the settings' values
+   * - S-2
+     - minor
+     - The settings reader took a TOML boolean as a field value and accepted the reserved
+       manufacturer identity 0x07F.
+     - flow/id_values.py refuses both.
+     - seen failing on both inputs
+   * - S-3
+     - minor
+     - ``(* keep *)`` does not reach the written netlist, so only the cells' flavour keeps the
+       straps out of the tie repair in the placement script.
+     - The strap cells are RVT while the tie repair works on the LVT tie cells, and the wrapper
+       says so. The base and metal stages run no tie repair.
+     - strap check on the synthesized netlists and the base's layout (check-straps)

@@ -366,3 +366,35 @@ figure the port budgets count from.
 
 The tester runs the grade's memory BIST at 800 ps with 26 clk_smp lines a tck period (tck at
 20.8 ns, 48 MHz), as the Sorrento-STR test description gives.
+
+Metal-only changes (release 1.4)
+--------------------------------
+
+Release 1.4 is the layout that takes metal-only changes. Its base (sorrento_str_spare) is a
+full-layer ECO on release 1.1's finished database, with release 1.1's function, the IDCODE version
+and manufacturer fields and the low byte of the APB ``ID`` register in metal straps, and spare
+groups over the core. The product (sorrento_str_metal) is a metal-only stage on the base that sets
+revision B's IDs, so its function is revision B's. Its ports, pins, outline, timing budgets and
+hand-off views are those of release 1.1.
+
+ID straps
+~~~~~~~~~
+
+Each of the 23 strap bits is a tie-high and a tie-low cell side by side (``str_id_strap``), with
+the bit's net on one of them. A bit is changed by moving that net to the other cell's pin, which
+changes Metal1 to Metal7 and the vias only. The values of each configuration stand in one ID
+settings file (eco/ids.toml), which the patched copies, the metal stage and the tester vectors
+read. The Sorrento-STR test description lists every strap and its value.
+
+The chip's JEDEC manufacturer code is set by a further metal stage on the same base. We expect
+these steps, which this release does not run:
+
+- Add a section for a new configuration to the ID settings, with revision B's version and
+  revision and the chip's manufacturer code.
+- Add its sign-off configuration with revision B's locked limits, its patched copy as the design
+  and ``[frozen]`` against the base's finished database, with base_layers kept and the product's
+  goals. Its nets_rerouted goal is the number of straps that differ from the base.
+- Change the IDCODE that the bench and the four-state check expect, as a patch beside revision
+  B's bench patch, because the locked bench expects 0x25352001.
+- Run the metal stage with the new section as its target. The tester vectors then read the new
+  IDCODE from its final netlist.

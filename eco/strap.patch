@@ -18,12 +18,13 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/rtl/str_apb_regs.sv b/rtl/str_apb_regs.sv
 --- a/rtl/str_apb_regs.sv
 +++ b/rtl/str_apb_regs.sv
-@@ -309,10 +309,18 @@
+@@ -309,10 +309,19 @@
          end
      end
  
 +    // ID STRAPS
-+    // The low byte of the ID register comes from metal straps beside the read mux.
++    // The low byte of the ID register comes from metal straps beside the read mux, so the low
++    // byte of BLOCK_ID is unused and the ID settings give it.
 +    logic [7:0] id_revision;
 +
 +    for (genvar index = 0; index < 8; index++) begin : g_revision
@@ -41,7 +42,7 @@ diff -ruN a/rtl/str_apb_regs.sv b/rtl/str_apb_regs.sv
 diff -ruN a/rtl/str_id_strap.sv b/rtl/str_id_strap.sv
 --- a/rtl/str_id_strap.sv
 +++ b/rtl/str_id_strap.sv
-@@ -0,0 +1,26 @@
+@@ -0,0 +1,27 @@
 +// One ID bit set in metal by joining it to a tie-high or a tie-low cell.
 +module str_id_strap #(
 +    parameter logic SET = 1'b0
@@ -49,7 +50,8 @@ diff -ruN a/rtl/str_id_strap.sv b/rtl/str_id_strap.sv
 +    output logic level
 +);
 +
-+    // Both cells are kept, so that a metal-only change can move the bit to the other one.
++    // Both cells are kept, so that a metal-only change can move the bit to the other one. They
++    // are RVT, which keeps them out of the flow's tie repair on the LVT tie cells.
 +    /* verilator lint_off UNUSEDSIGNAL */
 +    logic high;
 +    logic low;
@@ -77,8 +79,8 @@ diff -ruN a/rtl/str_jtag_tap.sv b/rtl/str_jtag_tap.sv
  
 +    // ID STRAPS
 +    // The version and manufacturer fields come from metal straps, so that a new revision or
-+    // the chip's JEDEC code needs no base-layer change. IDCODE_VALUE still gives the part
-+    // number and bit 0.
++    // the chip's JEDEC code needs no base-layer change. Only the part number and bit 0 of
++    // IDCODE_VALUE are used; its other bits are overridden by the ID settings.
 +    logic [3:0]  id_version;
 +    logic [10:0] id_manufacturer;
 +

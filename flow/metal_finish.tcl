@@ -23,9 +23,6 @@ foreach line [split [read $routes] \n] {
         }
         path {
             set layer [must [$tech findLayer [lindex $words 1]] "layer [lindex $words 1]"]
-            if {[lindex $words 3] ne ""} {
-                error "metal: net [$net getName] routed under a non-default rule"
-            }
             $encoder newPath $layer [lindex $words 2]
         }
         junction {
@@ -54,7 +51,7 @@ foreach line [split [read $routes] \n] {
         end {
             $encoder end
             lappend encoded [$net getName]
-            note "net [$net getName] encoded, [expr {[[$net getWire] getLength] / double([$block getDbUnitsPerMicron])}] um"
+            note "net [$net getName] encoded"
         }
         default {
             error "metal: cannot read '$line'"

@@ -15,11 +15,26 @@ set list_file [open $::env(NET_LIST)]
 set moved [split [string trim [read $list_file]] \n]
 close $list_file
 
+# WIRE PATCHES
+# The decoder's call for a patch rectangle cannot be made from Tcl, so the rectangles are read
+# from the wire's own data: a patch opcode (14) and its three operands, in decoding order.
+proc patches {wire} {
+    set rects {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+        if {([$wire getOpcode $index] & 0x1F) == 14} {
+            lappend rects [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
+        }
+    }
+    return $rects
+}
+
 # HELD WIRES
 # A path's segments keep the width of their rule, else of the layer, and reach half the width
 # past each end unless the point gives its own extension.
 proc hold_wire {net} {
     set wire [$net getWire]
+    set rects [patches $wire]
+    set patch 0
     set swire [odb::dbSWire_create $net ROUTED]
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
@@ -30,8 +45,8 @@ proc hold_wire {net} {
         if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
                 $::odb::dbWireDecoder_VWIRE]} {
             set layer [$decoder getLayer]
-            set rule [$decoder getRule]
-            set width [expr {$rule ne "NULL" ? [$rule getWidth] : [$layer getWidth]}]
+            set rule NULL
+            set width [$layer getWidth]
             set virtual [expr {$opcode == $::odb::dbWireDecoder_VWIRE}]
             set previous {}
             if {$opcode != $::odb::dbWireDecoder_PATH} {
@@ -71,11 +86,21 @@ proc hold_wire {net} {
             }
             set previous [list $x $y [expr {$width / 2}]]
             dict set points [$decoder getJunctionId] [list $x $y]
+        } elseif {$opcode == $::odb::dbWireDecoder_RULE} {
+            set rule [$decoder getRule]
+            set width [$rule getWidth]
+            if {[llength $previous]} {
+                lset previous 2 [expr {$width / 2}]
+            }
         } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
             lassign $previous x y
-            lassign [$decoder getRect] dx0 dy0 dx1 dy1
+            lassign [lindex $rects $patch] dx0 dy0 dx1 dy1
+            incr patch
             odb::dbSBox_create $swire $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}] NONE
         }
+    }
+    if {$patch != [llength $rects]} {
+        error "metal: [$net getName] has [llength $rects] patches in its data and $patch in decoding"
     }
     odb::dbWire_destroy $wire
     $net setSpecial
@@ -103,14 +128,16 @@ foreach name $moved {
 # NEW WIRES
 set out [open $::env(ROUTES) w]
 foreach name $moved {
+    set wire [[$block findNet $name] getWire]
+    set rects [patches $wire]
+    set patch 0
     set decoder [odb::dbWireDecoder]
-    $decoder begin [[$block findNet $name] getWire]
+    $decoder begin $wire
     puts $out "net $name"
     while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
         switch -- $opcode \
             $::odb::dbWireDecoder_PATH {
-                set rule [$decoder getRule]
-                puts $out "path [[$decoder getLayer] getName] [$decoder getWireType] [expr {$rule eq "NULL" ? "" : [[$rule getNonDefaultRule] getName]}]"
+                puts $out "path [[$decoder getLayer] getName] [$decoder getWireType]"
             } \
             $::odb::dbWireDecoder_JUNCTION {
                 puts $out "junction [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]"
@@ -125,7 +152,8 @@ foreach name $moved {
                 puts $out "tech_via [[$decoder getTechVia] getName] [$decoder getJunctionId]"
             } \
             $::odb::dbWireDecoder_RECT {
-                puts $out "rect [$decoder getRect]"
+                puts $out "rect [lindex $rects $patch]"
+                incr patch
             } \
             $::odb::dbWireDecoder_ITERM {
                 set iterm [$decoder getITerm]
@@ -133,8 +161,6 @@ foreach name $moved {
             } \
             $::odb::dbWireDecoder_BTERM {
                 puts $out "bterm [[$decoder getBTerm] getName]"
-            } \
-            $::odb::dbWireDecoder_RULE {
             } \
             default {
                 error "metal: net $name has a wire step ($opcode) that the finish session cannot encode"

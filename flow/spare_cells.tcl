@@ -28,10 +28,10 @@ foreach inst [$block getInsts] {
 if {[llength $keepouts] != 12 || [dict size $columns] != 4 || [dict size $banks] != 3} {
     error "spare: expected 12 macros in 4 columns and 3 banks"
 }
-set array_x0 [expr {min({*}[lmap box $keepouts {lindex $box 0}])}]
-set array_y0 [expr {min({*}[lmap box $keepouts {lindex $box 1}])}]
-set array_x1 [expr {max({*}[lmap box $keepouts {lindex $box 2}])}]
-set array_y1 [expr {max({*}[lmap box $keepouts {lindex $box 3}])}]
+set array_x0 [tcl::mathfunc::min {*}[lmap box $keepouts {lindex $box 0}]]
+set array_y0 [tcl::mathfunc::min {*}[lmap box $keepouts {lindex $box 1}]]
+set array_x1 [tcl::mathfunc::max {*}[lmap box $keepouts {lindex $box 2}]]
+set array_y1 [tcl::mathfunc::max {*}[lmap box $keepouts {lindex $box 3}]]
 
 # GROUP PLACES
 # Grid points that fall in the array or within a group's reach of it are left to the channel
