@@ -4,7 +4,7 @@ SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: strap-table spare-src metal-src check-straps check-spares spare-checks metal-checks metal spare spare-synth metal-synth grade-description port-margins unit-paths revb revb-picture revb-timing revb-checks check-chain-order revb-bench-on-release revb-src revb-synth clock-tree eco routed_timing views check-views unit-picture pin-map check-x-rtl check-x check-scan-final check-scan-shift check-vectors chain-table check-clocks check-final power-sources check-power-sources signoff checks synth floorplan pdn ir_estimate scan place cts route route_timing finish timing check-floorplan check-scan early ci picture clean FORCE
+.PHONY: spare-picture signoff-eco-line signoff-grade-line strap-table spare-src metal-src check-straps check-spares spare-checks metal-checks metal spare spare-synth metal-synth grade-description port-margins unit-paths revb revb-picture revb-timing revb-checks check-chain-order revb-bench-on-release revb-src revb-synth clock-tree eco routed_timing views check-views unit-picture pin-map check-x-rtl check-x check-scan-final check-scan-shift check-vectors chain-table check-clocks check-final power-sources check-power-sources signoff checks synth floorplan pdn ir_estimate scan place cts route route_timing finish timing check-floorplan check-scan early ci picture clean FORCE
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR = /tmp
@@ -937,47 +937,74 @@ checks:
 	    $(MAKE) --no-print-directory $$target || { echo "FAILED: $$target"; status=1; }; \
 	done; exit $$status
 
-# Every level from its sources: release 1.1 to GDS with revision B's ECO after it, and the 1,250
-# MHz grade to GDS beside them, each at its own pinned thread count. Then the three sign-off
-# configurations and the three layouts' own checks side by side, each with its log in build/,
-# and the chain order comparison, which reads release 1.1's and revision B's views folders.
-# SIGNOFF_FLAGS, REVB_SIGNOFF_FLAGS and G1250_SIGNOFF_FLAGS go to each configuration's sign-off,
-# so that one can record its figures while the others are held to their records.
-SIGNOFF_JOBS = 4
-BUILD_LOGS = build/build_$(DESIGN).log build/build_$(DESIGN)_1250.log
-SIGNOFF_LOGS = build/signoff_$(DESIGN).log build/signoff_$(DESIGN)_revb.log build/signoff_$(DESIGN)_1250.log \
-    build/checks.log build/revb_checks.log build/g1250_checks.log
+# Every level from its sources, in two lines side by side at pinned thread counts (8 and 7):
+# release 1.1 to GDS, revision B's ECO, the base stage and the metal stage one after another,
+# then their four sign-off runs and own checks; and the 1,250 MHz grade to GDS, then its sign-off
+# run and own checks. The chain order comparison, which reads release 1.1's and revision B's
+# views folders, comes last. Each step has its log in build/. SIGNOFF_FLAGS, REVB_SIGNOFF_FLAGS,
+# SPARE_SIGNOFF_FLAGS, METAL_SIGNOFF_FLAGS and G1250_SIGNOFF_FLAGS go to each configuration's
+# sign-off, so that one can record its figures while the others are held to their records.
+SIGNOFF_JOBS = 2
+G1250_SIGNOFF_JOBS = 6
+ECO_LINE_LOGS = build/signoff_$(DESIGN).log build/signoff_$(DESIGN)_revb.log build/signoff_$(DESIGN)_spare.log \
+    build/signoff_$(DESIGN)_metal.log build/checks.log build/revb_checks.log build/spare_checks.log build/metal_checks.log
+GRADE_LINE_LOGS = build/signoff_$(DESIGN)_1250.log build/g1250_checks.log
+
+signoff-eco-line:
+	@mkdir -p build
+	{ $(MAKE) --no-print-directory $(BUILD)/final.gds && $(MAKE) --no-print-directory revb \
+	    && $(MAKE) --no-print-directory spare && $(MAKE) --no-print-directory metal; } > build/build_$(DESIGN).log 2>&1 \
+	    || { tail -40 build/build_$(DESIGN).log; exit 1; }
+	status=0; pids=""; \
+	for config in "" _revb _spare _metal; do \
+	    case "$$config" in \
+	        _revb) flags="$(REVB_SIGNOFF_FLAGS)" ;; _spare) flags="$(SPARE_SIGNOFF_FLAGS)" ;; \
+	        _metal) flags="$(METAL_SIGNOFF_FLAGS)" ;; *) flags="$(SIGNOFF_FLAGS)" ;; \
+	    esac; \
+	    signoff run signoff/$(DESIGN)$$config.toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN)$$config $$flags \
+	        > build/signoff_$(DESIGN)$$config.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	$(MAKE) --no-print-directory checks > build/checks.log 2>&1 & pids="$$pids $$!"; \
+	$(MAKE) --no-print-directory revb-checks > build/revb_checks.log 2>&1 & pids="$$pids $$!"; \
+	$(MAKE) --no-print-directory spare-checks > build/spare_checks.log 2>&1 & pids="$$pids $$!"; \
+	$(MAKE) --no-print-directory metal-checks > build/metal_checks.log 2>&1 & pids="$$pids $$!"; \
+	for job in $$pids; do wait $$job || status=1; done; exit $$status
+
+signoff-grade-line:
+	@mkdir -p build
+	$(MAKE) --no-print-directory g1250-finish > build/build_$(DESIGN)_1250.log 2>&1 \
+	    || { tail -40 build/build_$(DESIGN)_1250.log; exit 1; }
+	status=0; \
+	signoff run signoff/$(DESIGN)_1250.toml -j $(G1250_SIGNOFF_JOBS) --out build/signoff/$(DESIGN)_1250 $(G1250_SIGNOFF_FLAGS) \
+	    > build/signoff_$(DESIGN)_1250.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory g1250-checks > build/g1250_checks.log 2>&1 & second=$$!; \
+	for job in $$first $$second; do wait $$job || status=1; done; exit $$status
 
 signoff:
 	@mkdir -p build
 	status=0; \
-	{ $(MAKE) --no-print-directory $(BUILD)/final.gds && $(MAKE) --no-print-directory revb; } \
-	    > build/build_$(DESIGN).log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory g1250-finish > build/build_$(DESIGN)_1250.log 2>&1 & second=$$!; \
+	$(MAKE) --no-print-directory signoff-eco-line > build/eco_line.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory signoff-grade-line > build/grade_line.log 2>&1 & second=$$!; \
 	for job in $$first $$second; do wait $$job || status=1; done; \
-	for log in $(BUILD_LOGS); do echo "=== $$log"; tail -30 $$log; done; \
-	[ $$status = 0 ] || exit 1; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) \
-	    > build/signoff_$(DESIGN).log 2>&1 & first=$$!; \
-	signoff run signoff/$(DESIGN)_revb.toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN)_revb $(REVB_SIGNOFF_FLAGS) \
-	    > build/signoff_$(DESIGN)_revb.log 2>&1 & second=$$!; \
-	signoff run signoff/$(DESIGN)_1250.toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN)_1250 $(G1250_SIGNOFF_FLAGS) \
-	    > build/signoff_$(DESIGN)_1250.log 2>&1 & third=$$!; \
-	$(MAKE) --no-print-directory checks > build/checks.log 2>&1 & fourth=$$!; \
-	$(MAKE) --no-print-directory revb-checks > build/revb_checks.log 2>&1 & fifth=$$!; \
-	$(MAKE) --no-print-directory g1250-checks > build/g1250_checks.log 2>&1 & sixth=$$!; \
-	for job in $$first $$second $$third $$fourth $$fifth $$sixth; do wait $$job || status=1; done; \
-	for log in $(SIGNOFF_LOGS); do echo "=== $$log"; cat $$log; done; \
+	for log in build/eco_line.log build/grade_line.log; do echo "=== $$log"; tail -40 $$log; done; \
+	for log in $(ECO_LINE_LOGS) $(GRADE_LINE_LOGS); do echo "=== $$log"; cat $$log 2>/dev/null || echo "(no log)"; done; \
 	$(MAKE) --no-print-directory check-chain-order || { echo "FAILED: check-chain-order"; status=1; }; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD) $(REVB) $(G1250)
+	rm -rf $(BUILD) $(REVB) $(SPARE) $(METAL) $(G1250)
 
 # Revision B's ECO drawn on its routed layout: added cone and delay cells, the removed gates' place
 # in release 1.1, and the nets the stage routed or the router reworked.
 revb-picture: $(REVB)/final.odb
 	klayout -zz -rd def_file=$(REVB)/final.def -rd release_def=$(RELEASE)/final.def \
 	    -rd removed_cells=$(REVB_REPORTS)/removed_cells.txt -rd rerouted_nets=$(REVB_REPORTS)/rerouted_nets.txt \
-	    -rd reworked_nets=$(REVB_REPORTS)/reworked_nets.txt -rd macro_master=$(MACRO_MASTER) \
+	    -rd reworked_nets=$(REVB_REPORTS)/reworked_nets.txt -rd macro_master=$(MACRO_MASTER) -rd prefix=revb \
 	    -rd png_file=runs/revb.png -r flow/revb_picture.py
+
+# The base's ECO drawn the same way, with its spare groups and ID straps.
+spare-picture: $(SPARE)/final.odb
+	klayout -zz -rd def_file=$(SPARE)/final.def -rd release_def=$(RELEASE)/final.def \
+	    -rd removed_cells=$(SPARE_REPORTS)/removed_cells.txt -rd rerouted_nets=$(SPARE_REPORTS)/rerouted_nets.txt \
+	    -rd reworked_nets=$(SPARE_REPORTS)/reworked_nets.txt -rd macro_master=$(MACRO_MASTER) -rd prefix=base \
+	    -rd png_file=runs/spare.png -r flow/revb_picture.py

@@ -3,10 +3,12 @@ import tempfile
 
 import pya
 
-# Revision B's ECO on its routed layout: the cells it added, the delay cells for hold, where the
-# gates it removed stood in release 1.1, and the nets it routed or that the router reworked. Run
-# through 'make revb-picture' with def_file, release_def, removed_cells, rerouted_nets, reworked_nets,
-# macro_master and png_file.
+# An ECO on its routed layout (revision B's, or the base's of release 1.4): the cells it added,
+# the delay cells for hold, the spare groups and ID straps, where the gates it removed stood in
+# release 1.1, and the nets it routed or that the router reworked. Run through 'make revb-picture'
+# or 'make spare-picture' with def_file, release_def, removed_cells, rerouted_nets, reworked_nets,
+# macro_master, prefix (the stage's name prefix) and png_file. Groups with nothing in them are
+# left out of the legend.
 COLOURS = {
     "macros": 0x808080,
     "nets routed by the stage": 0x1f77b4,
@@ -14,6 +16,8 @@ COLOURS = {
     "gates removed (release 1.1 place)": 0x2ca02c,
     "cone cells added": 0xd62728,
     "delay cells added": 0x9467bd,
+    "spare groups": 0x17becf,
+    "ID straps": 0x000000,
 }
 
 
@@ -71,10 +75,15 @@ def main():
     for name, (box, master) in boxes.items():
         if master == macro_master:
             label = "macros"
-        elif name.startswith("revb_hold_"):
+        elif name.startswith(f"{prefix}_hold_"):
             label = "delay cells added"
-        elif name.startswith("revb_"):
+        elif name.startswith(f"{prefix}_"):
             label = "cone cells added"
+        elif name.startswith("spare_g"):
+            label = "spare groups"
+        elif ".u_strap." in name:
+            label = "ID straps"
+            box = box.enlarged(1.0, 1.0)
         else:
             continue
         top.shapes(layers[label]).insert(box)
@@ -111,7 +120,7 @@ def main():
     die = layout.top_cell().dbbox()
     top.shapes(picture.layer(100, 0, "die")).insert(die)
     text = picture.layer(101, 0, "legend")
-    for index, label in enumerate(COLOURS):
+    for index, label in enumerate(label for label in COLOURS if counts[label]):
         x = die.left + (index % 3) * 56.0
         y = die.bottom - 8.0 - (index // 3) * 6.0
         top.shapes(layers[label]).insert(pya.DBox(x, y, x + 4.0, y + 4.0))
@@ -119,7 +128,7 @@ def main():
 
     view = pya.LayoutView()
     with tempfile.TemporaryDirectory() as folder:
-        path = os.path.join(folder, "revb.oas")
+        path = os.path.join(folder, "picture.oas")
         picture.write(path)
         view.load_layout(path, True)
     view.max_hier()
@@ -142,7 +151,7 @@ def main():
         layer.next()
     view.zoom_box(pya.DBox(die.left - 2.0, die.bottom - 22.0, die.right + 2.0, die.top + 2.0))
     view.save_image(png_file, 1200, 760)
-    print("REVB PICTURE " + ", ".join(f"{label} {count}" for label, count in counts.items()))
+    print("ECO PICTURE " + ", ".join(f"{label} {count}" for label, count in counts.items()))
 
 
 main()
