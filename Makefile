@@ -4,7 +4,7 @@ SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: spare-picture signoff-eco-line signoff-grade-line strap-table spare-src metal-src check-straps check-spares spare-checks metal-checks metal spare spare-synth metal-synth grade-description port-margins unit-paths revb revb-picture revb-timing revb-checks check-chain-order revb-bench-on-release revb-src revb-synth clock-tree eco routed_timing views check-views unit-picture pin-map check-x-rtl check-x check-scan-final check-scan-shift check-vectors chain-table check-clocks check-final power-sources check-power-sources signoff checks synth floorplan pdn ir_estimate scan place cts route route_timing finish timing check-floorplan check-scan early ci picture clean FORCE
+.PHONY: spare-table spare-picture signoff-eco-line signoff-grade-line strap-table spare-src metal-src check-straps check-spares spare-checks metal-checks metal spare spare-synth metal-synth grade-description port-margins unit-paths revb revb-picture revb-timing revb-checks check-chain-order revb-bench-on-release revb-src revb-synth clock-tree eco routed_timing views check-views unit-picture pin-map check-x-rtl check-x check-scan-final check-scan-shift check-vectors chain-table check-clocks check-final power-sources check-power-sources signoff checks synth floorplan pdn ir_estimate scan place cts route route_timing finish timing check-floorplan check-scan early ci picture clean FORCE
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR = /tmp
@@ -855,7 +855,7 @@ $(METAL_STAMPS)/patch: $(METAL)/start.odb $(METAL)/changes.txt flow/metal_patch.
 
 $(METAL)/patched.odb: $(METAL_STAMPS)/patch
 	$(METAL_MAKE) START_DB=$(METAL)/start.odb OUT_DB=$@ CHANGES=$(METAL)/changes.txt NET_LIST=$(METAL_REPORTS)/rerouted_nets.txt \
-	    $(OPENROAD) -log $(METAL_LOGS)/patch.log flow/metal_patch.tcl
+	    OPEN_LIST=$(METAL_REPORTS)/open_nets.txt $(OPENROAD) -log $(METAL_LOGS)/patch.log flow/metal_patch.tcl
 
 $(METAL_STAMPS)/route: $(METAL)/patched.odb flow/metal_route.tcl flow/revb_edit.tcl FORCE
 	$(call stamp,THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER)
@@ -869,10 +869,12 @@ $(METAL)/final.odb: $(METAL)/routes.txt flow/metal_finish.tcl | $(LIBRARIES)
 	    $(OPENROAD) -log $(METAL_LOGS)/finish.log flow/metal_finish.tcl
 	cp $(SPARE_REPORTS)/scan_chains.txt $(METAL_REPORTS)/scan_chains.txt
 
-# Every net but the moved ones keeps the base's wire exactly; the router may rework none.
+# Every net but the moved ones keeps the base's wire exactly; the router may rework none. The
+# open nets of the moved straps change cells and have no wire.
 $(METAL_REPORTS)/wires.txt: $(METAL)/final.odb checks/eco_wires.py
+	cat $(METAL_REPORTS)/rerouted_nets.txt $(METAL_REPORTS)/open_nets.txt > $(METAL_REPORTS)/changed_nets.txt
 	python3 checks/eco_wires.py --before $(SPARE)/final.def --after $(METAL)/final.def \
-	    --rerouted $(METAL_REPORTS)/rerouted_nets.txt > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	    --rerouted $(METAL_REPORTS)/changed_nets.txt > $@.new || { cat $@.new; rm $@.new; exit 1; }
 	mv $@.new $@
 	tail -4 $@
 
@@ -896,6 +898,12 @@ check-straps: $(BUILD)/final.odb
 
 check-spares: $(BUILD)/final.odb
 	python3 checks/spares.py --def $(BUILD)/final.def --lef $(TECH_LEF) $(CELL_LEFS)
+
+# The spare groups' places for the integration notes, generated from the base's routed DEF and
+# committed, with the run named on the command line (make spare-table RUN=name).
+spare-table: $(SPARE)/final.odb
+	$(if $(RUN),,$(error RUN must name the run whose routed database gave the places))
+	python3 checks/spares.py --def $(SPARE)/final.def --lef $(TECH_LEF) $(CELL_LEFS) --table doc/spare_groups.rst --run $(RUN)
 
 ECO_OWN_CHECKS = check-final check-scan-final check-scan-shift check-vectors check-views check-x-rtl check-x check-clocks \
     check-straps check-spares

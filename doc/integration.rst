@@ -398,3 +398,22 @@ these steps, which this release does not run:
   B's bench patch, because the locked bench expects 0x25352001.
 - Run the metal stage with the new section as its target. The tester vectors then read the new
   IDCODE from its final netlist.
+
+Spare cells
+~~~~~~~~~~~
+
+The base holds 63 spare groups, 57 on a 12 by 6 grid over the standard-cell area and one in each
+of the three macro channels at each of the two bank boundaries. A group has two NAND2x1, two
+NOR2x1, two INVx1, one AOI22x1, one OAI22x1, one BUFx2 and one SDFHx1 scan flop, all LVT, with
+every input tied low by the group's own TIELOx1 (net ``spare_gNN_low``) and every output open.
+The groups take 76.2 um2, 1.16% of the standard-cell area, and every flop of the block has a group
+centre within 13.8 um (check-spares on the base of run spare-2). The gates are dont_touch. The
+flops are left free and are clocked by nothing, so they are on no clock tree and in no chain.
+
+A later fix takes cells of the nearest group, lifts their inputs off the group's tie net, and
+connects them by metal only. A spare flop that is taken into use must join a chain, so that the
+block keeps full scan. It is the chains' own scan master, and it joins one of the 343-flop
+chains, which keeps every chain within one flop of the others. Its clock pin then goes to the
+nearest clk_smp leaf net, and its SE pin to the ``scan_en`` net. The groups and their places:
+
+.. include:: spare_groups.rst

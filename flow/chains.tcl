@@ -137,7 +137,9 @@ foreach pair [lsort -integer -index 0 $ports] {
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^(DFF|SDF|DLL|DHL)} $master] && ![dict exists $chained [$inst getName]]} {
-        lappend lines "outside [root_port [input_net $inst CLK]] $master [$inst getName]"
+        # A spare flop's clock pin is tied, so it has no clock port.
+        set clock [root_port [input_net $inst CLK]]
+        lappend lines "outside [expr {$clock eq "" ? "none" : $clock}] $master [$inst getName]"
     }
 }
 

@@ -42,8 +42,19 @@ proc reference {words} {
             return $net
         }
         port {
+            # An input port that the flow buffered is met behind its buffer, as the old logic was.
             set bterm [must [$block findBTerm [lindex $words 1]] "port [lindex $words 1]"]
-            return [must [$bterm getNet] "net of port [lindex $words 1]"]
+            set net [must [$bterm getNet] "net of port [lindex $words 1]"]
+            set loads [$net getITerms]
+            if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+                set buffer [[lindex $loads 0] getInst]
+                foreach iterm [$buffer getITerms] {
+                    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+                        return [$iterm getNet]
+                    }
+                }
+            }
+            return $net
         }
         tie {
             set master [must [$db findMaster [lindex $words 1]] "cell [lindex $words 1]"]
@@ -178,6 +189,17 @@ foreach inst $kept_insts {
 }
 if {2 * [dict size $pairs] != [llength $kept_insts]} {
     error "$eco_prefix: [llength $kept_insts] kept cells make [dict size $pairs] pairs"
+}
+
+# The open cell of each pair drives a net of its own with no load, as in the synthesized netlist,
+# so that the netlist holds every cell with a connection.
+set open_nets 0
+foreach partner [dict values $pairs] {
+    foreach iterm [$partner getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            $iterm connect [odb::dbNet_create $block ${eco_prefix}_kept_open_[incr open_nets]]
+        }
+    }
 }
 
 # DEAD GATES

@@ -81,8 +81,7 @@ set roles [list tie TIELOx1_ASAP7_75t_$vt nand2_0 NAND2x1_ASAP7_75t_$vt nand2_1 
 note "spare flop master $flop_master"
 
 # GROUPS
-# Every input is tied low by the group's own tie cell, and every output is left open. The gates
-# are dont_touch; the flop stays free, since a dont_touch flop stops the tree builder.
+# Every input is tied low by the group's own tie cell, and every output is left open.
 set new_insts {}
 set given [dict create]
 set regions [dict create]
@@ -91,7 +90,7 @@ foreach place $places {
     lassign $place x y region
     set group [format spare_g%02d $index]
     incr index
-    set net [odb::dbNet_create $block ${group}_tie]
+    set net [odb::dbNet_create $block ${group}_low]
     foreach {role master_name} $roles {
         set master [must [$db findMaster $master_name] "cell $master_name"]
         set inst [odb::dbInst_create $block $master ${group}_$role]
@@ -106,9 +105,6 @@ foreach place $places {
                 $iterm connect $net
             }
         }
-        if {$role ne "flop"} {
-            $inst setDoNotTouch 1
-        }
     }
     note [format "group %s target %.3f %.3f um%s" $group [expr {double($x) / $units}] [expr {double($y) / $units}] \
         [expr {[llength $region] ? " in a macro channel" : ""}]]
@@ -117,6 +113,22 @@ foreach place $places {
 # PLACEMENT
 set fill_removed [place_new $new_insts {} $given {} $regions $keepouts]
 check_placement -verbose
+
+foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            error "spare: [$inst getName]/[[$iterm getMTerm] getName] has no supply"
+        }
+    }
+}
+
+# The gates are made dont_touch once the supplies are connected, since global_connect leaves
+# dont_touch cells alone. The flop stays free, because a dont_touch flop stops the tree builder.
+foreach inst $new_insts {
+    if {![string match *_flop [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 
 set touched [edit_end]
 set area 0

@@ -20,7 +20,7 @@ gds = "$layout.gds"
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M8", "M9"]
-except = ["output126", "output137", "output145", "output147", "output148", "output149", "output150",
+except = ["spare_g*_flop", "output126", "output137", "output145", "output147", "output148", "output149", "output150",
     "output151", "_79816_", "_79810_", "_79861_", "_79872_", "_79743_", "_79856_", "_79740_",
     "_79875_", "_79851_", "_79846_", "_79841_", "_79836_", "_79831_", "_79826_", "_79821_",
     "_44880_", "_44866_", "_44855_", "_44845_", "_44837_", "_44828_", "_44821_", "_44809_",
@@ -38,7 +38,7 @@ except = ["output126", "output137", "output145", "output147", "output148", "outp
     "_44851_", "_44856_", "_44832_", "_44841_", "_44839_", "_44817_", "_44799_", "_44822_",
     "_45326_", "_45322_", "_45294_", "_45338_", "_44840_", "_45346_", "_45342_", "_45334_",
     "_45330_"]
-reason = "the gates that the strap patch leaves without loads, removed by the base stage: the old read-data logic of apb_prdata[0] to [7] with their output buffers, and the old next-state logic of the IDCODE bits of u_tap.data_shift that the straps now set (build/spare/reports/removed_cells.txt lists them in the order of removal)"
+reason = "the 63 spare flops are new flops whose clock pin is tied low, so they join no clock tree but count as added to it; and the gates that the strap patch leaves without loads, removed by the base stage: the old read-data logic of apb_prdata[0] to [7] with their output buffers, and the old next-state logic of the IDCODE bits of u_tap.data_shift that the straps now set (build/spare/reports/removed_cells.txt lists them in the order of removal)"
 
 # BASE STAGE TARGETS
 # No cell of release 1.1 moves; the cells added, removed, resized and rerouted are those that the
