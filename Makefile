@@ -857,22 +857,33 @@ $(METAL)/patched.odb: $(METAL_STAMPS)/patch
 	$(METAL_MAKE) START_DB=$(METAL)/start.odb OUT_DB=$@ CHANGES=$(METAL)/changes.txt NET_LIST=$(METAL_REPORTS)/rerouted_nets.txt \
 	    OPEN_LIST=$(METAL_REPORTS)/open_nets.txt $(OPENROAD) -log $(METAL_LOGS)/patch.log flow/metal_patch.tcl
 
-$(METAL_STAMPS)/route: $(METAL)/patched.odb flow/metal_route.tcl flow/revb_edit.tcl FORCE
+$(METAL_STAMPS)/route: $(METAL)/patched.odb flow/metal_route.tcl flow/metal_finish.tcl flow/revb_edit.tcl FORCE
 	$(call stamp,THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER)
 
-$(METAL)/routes.txt: $(METAL_STAMPS)/route
-	$(METAL_MAKE) IN_DEF=$(METAL)/patched.def NET_LIST=$(METAL_REPORTS)/rerouted_nets.txt ROUTES=$@ REPORTS=$(METAL_REPORTS) \
-	    $(OPENROAD) -log $(METAL_LOGS)/route.log flow/metal_route.tcl
-
-$(METAL)/final.odb: $(METAL)/routes.txt flow/metal_finish.tcl | $(LIBRARIES)
-	$(METAL_MAKE) IN_DB=$(METAL)/patched.odb OUT_DB=$@ ROUTES=$< NET_LIST=$(METAL_REPORTS)/rerouted_nets.txt \
-	    $(OPENROAD) -log $(METAL_LOGS)/finish.log flow/metal_finish.tcl
+# The scratch route and the finish run up to three times. When the router's check of the real
+# shapes finds a moved net too close to a held wire, that wire's net is routed with the moved
+# ones on the next try, and counts as rerouted.
+$(METAL)/final.odb: $(METAL_STAMPS)/route | $(LIBRARIES)
+	rm -f $(METAL_REPORTS)/released_nets.txt $(METAL_REPORTS)/markers.txt
+	touch $(METAL_REPORTS)/released_nets.txt
+	for attempt in 1 2 3; do \
+	    $(METAL_MAKE) IN_DEF=$(METAL)/patched.def NET_LIST=$(METAL_REPORTS)/rerouted_nets.txt ROUTES=$(METAL)/routes.txt \
+	        REPORTS=$(METAL_REPORTS) RELEASED=$(METAL_REPORTS)/released_nets.txt \
+	        $(OPENROAD) -log $(METAL_LOGS)/route_$$attempt.log flow/metal_route.tcl || exit 1; \
+	    if $(METAL_MAKE) IN_DB=$(METAL)/patched.odb OUT_DB=$@ ROUTES=$(METAL)/routes.txt NET_LIST=$(METAL_REPORTS)/rerouted_nets.txt \
+	        REPORTS=$(METAL_REPORTS) RELEASED=$(METAL_REPORTS)/released_nets.txt MARKERS=$(METAL_REPORTS)/markers.txt \
+	        $(OPENROAD) -log $(METAL_LOGS)/finish_$$attempt.log flow/metal_finish.tcl; then break; fi; \
+	    [ -s $(METAL_REPORTS)/markers.txt ] && [ $$attempt -lt 3 ] || exit 1; \
+	    cat $(METAL_REPORTS)/markers.txt >> $(METAL_REPORTS)/released_nets.txt; \
+	done
+	grep -h "metal: \(net .* released\|violation\|router check\)" $(METAL_LOGS)/route_*.log $(METAL_LOGS)/finish_*.log
 	cp $(SPARE_REPORTS)/scan_chains.txt $(METAL_REPORTS)/scan_chains.txt
 
 # Every net but the moved ones keeps the base's wire exactly; the router may rework none. The
 # open nets of the moved straps change cells and have no wire.
 $(METAL_REPORTS)/wires.txt: $(METAL)/final.odb checks/eco_wires.py
-	cat $(METAL_REPORTS)/rerouted_nets.txt $(METAL_REPORTS)/open_nets.txt > $(METAL_REPORTS)/changed_nets.txt
+	cat $(METAL_REPORTS)/rerouted_nets.txt $(METAL_REPORTS)/released_nets.txt $(METAL_REPORTS)/open_nets.txt \
+	    > $(METAL_REPORTS)/changed_nets.txt
 	python3 checks/eco_wires.py --before $(SPARE)/final.def --after $(METAL)/final.def \
 	    --rerouted $(METAL_REPORTS)/changed_nets.txt > $@.new || { cat $@.new; rm $@.new; exit 1; }
 	mv $@.new $@

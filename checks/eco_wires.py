@@ -76,7 +76,8 @@ def main():
     for name in sorted(rerouted):
         if name not in after:
             failures.append(f"MISSING {name} (listed as rerouted)")
-        elif not after[name][1]:
+        elif not after[name][1] and after[name][0].count("(") > 1:
+            # A net with a single pin has nothing to route.
             failures.append(f"UNROUTED {name} (listed as rerouted)")
 
     for line in failures[:50]:

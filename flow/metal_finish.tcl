@@ -5,6 +5,10 @@ source flow/revb_edit.tcl
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
+set list_file [open $::env(RELEASED)]
+set released [split [string trim [read $list_file]] \n]
+close $list_file
+
 set routes [open $::env(ROUTES)]
 set encoder ""
 set encoded {}
@@ -15,7 +19,10 @@ foreach line [split [read $routes] \n] {
         net {
             set net [must [$block findNet [lindex $words 1]] "net [lindex $words 1]"]
             if {[$net getWire] ne "NULL"} {
-                error "metal: net [$net getName] has a wire already"
+                if {[lsearch -exact $released [$net getName]] < 0} {
+                    error "metal: net [$net getName] has a wire already"
+                }
+                odb::dbWire_destroy [$net getWire]
             }
             set encoder [odb::dbWireEncoder]
             $encoder begin [odb::dbWire_create $net]
@@ -61,13 +68,55 @@ foreach line [split [read $routes] \n] {
 close $routes
 
 set list_file [open $::env(NET_LIST)]
-set moved [lsort [split [string trim [read $list_file]] \n]]
+set moved [lsort [concat [split [string trim [read $list_file]] \n] [lmap name $released {expr {$name eq "" ? [continue] : $name}}]]]
 close $list_file
 if {[lsort $encoded] ne $moved} {
     error "metal: encoded [lsort $encoded], moved $moved"
 }
 
 # CHECKS
+# The router's own check of the real shapes around the moved nets. A violation that involves one
+# of them fails the session, and the other nets in it are written out to be released.
+set units [$block getDbUnitsPerMicron]
+set area ""
+foreach iterm [concat {*}[lmap name $moved {[$block findNet $name] getITerms}]] {
+    set box [[$iterm getInst] getBBox]
+    set grown [list [expr {[$box xMin] - 2 * $units}] [expr {[$box yMin] - 2 * $units}] \
+        [expr {[$box xMax] + 2 * $units}] [expr {[$box yMax] + 2 * $units}]]
+    set area [expr {$area eq "" ? $grown : [list [expr {min([lindex $area 0], [lindex $grown 0])}] \
+        [expr {min([lindex $area 1], [lindex $grown 1])}] [expr {max([lindex $area 2], [lindex $grown 2])}] \
+        [expr {max([lindex $area 3], [lindex $grown 3])}]]}]
+}
+drt::check_drc -box $area -output_file $::env(REPORTS)/metal_check_drc.rpt -marker_name metal
+set markers [open $::env(REPORTS)/metal_check_drc.rpt]
+set text [read $markers]
+close $markers
+set found {}
+foreach {- type sources x0 y0 x1 y1 layer} [regexp -all -inline \
+        {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+    set involved 0
+    foreach name $moved {
+        if {[lsearch -exact $sources net:$name] >= 0} {
+            set involved 1
+        }
+    }
+    if {!$involved} continue
+    foreach source $sources {
+        set name [string range $source 4 end]
+        if {[string match net:* $source] && [lsearch -exact $moved $name] < 0 && [lsearch -exact $found $name] < 0} {
+            lappend found $name
+        }
+    }
+    note "violation $type between $sources on $layer at $x0 $y0"
+}
+set marker_file [open $::env(MARKERS) w]
+puts -nonewline $marker_file [join [lmap line $found {string cat $line \n}] ""]
+close $marker_file
+if {[llength $found]} {
+    error "metal: [llength $found] violations at the moved nets"
+}
+note "router check around the moved nets: no violation that involves them"
+
 check_antennas
 if {![design_is_routed]} {
     error "metal: unrouted nets remain"

@@ -15,6 +15,21 @@ set list_file [open $::env(NET_LIST)]
 set moved [split [string trim [read $list_file]] \n]
 close $list_file
 
+# RELEASED NETS
+# A net that the finish session found too close to a moved net is routed again with them on the
+# retry, because the router's pin access patches do not see special wires.
+set list_file [open $::env(RELEASED)]
+foreach name [split [string trim [read $list_file]] \n] {
+    if {$name eq ""} continue
+    set net [must [$block findNet $name] "net $name"]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    lappend moved $name
+    note "net $name released for the route"
+}
+close $list_file
+
 # WIRE PATCHES
 # The decoder's call for a patch rectangle cannot be made from Tcl, so the rectangles are read
 # from the wire's own data: a patch opcode (14) and its three operands, in decoding order.

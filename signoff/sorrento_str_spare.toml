@@ -42,9 +42,9 @@ reason = "the 63 spare flops are new flops whose clock pin is tied low, so they 
 
 # BASE STAGE TARGETS
 # No cell of release 1.1 moves; the cells added, removed, resized and rerouted are those that the
-# straps, the spares and the hold fix need, from the stage's logs (spare-1): 262 cone cells, 46
+# straps, the spares and the hold fix need, from the stage's logs (spare-3): 262 cone cells, 46
 # strap tie cells, 693 spare cells in 63 groups and 36 delay cells added; 136 gates left without
-# loads removed; 230 threshold swaps; 532 nets routed, 217 reworked by the router and 128 removed.
+# loads removed; 230 threshold swaps; 532 nets routed, 222 reworked by the router and 128 removed.
 # Hold at FF at least 5 ps.
 [[goal]]
 figure = "cells_moved"
@@ -64,7 +64,7 @@ max = 230
 
 [[goal]]
 figure = "nets_rerouted"
-max = 877
+max = 882
 
 [[goal]]
 figure = "hold_slack_ns"

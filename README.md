@@ -107,16 +107,17 @@ flow through placement with the scan stitch, followed by the early sign-off on t
 database and the floorplan and scan chain checks. Revision B's lock, design and bench are run on
 its patched copy of the sources. The grade is taken through placement beside the release's flow,
 and its lock and design checks, its early sign-off on the placed database and its floorplan and
-scan chain checks are run. The script prints `N passed, N failed`. Revision B's coverage and
-mutants and the grade's bench, coverage and mutants are left to `make signoff`, to keep CI near
-20 minutes.
+scan chain checks are run. Release 1.4's base and product get their lock, design and bench on
+their patched copies. The script prints `N passed, N failed`. Revision B's coverage and
+mutants, the grade's bench, coverage and mutants, and the coverage and mutants of release 1.4's
+two configurations are left to `make signoff`, to keep CI near 20 minutes.
 
 The `signoff` command installed on the machine is the project's sign-off tool and is required. A
 layout is signed off only when `signoff run` prints `SIGNOFF PASS` for its configuration.
 
 | command | what it does |
 |---|---|
-| `make signoff` | release 1.1 to GDS with revision B's ECO stage after it and the 1,250 MHz grade to GDS beside them, then `signoff run` with every group on the three configurations, the project checks on the three layouts and the chain order comparison |
+| `make signoff` | two lines side by side: release 1.1 to GDS, revision B's ECO, the base stage and the metal stage, then `signoff run` with every group and the project checks on those four; and the 1,250 MHz grade to GDS, then its sign-off and checks; the chain order comparison last |
 | `make place` | synthesis, floorplan, power grid, scan flop swap, placement and scan stitch |
 | `make cts` | clock trees and their balance, setup and hold repair in func, hold repair in shift and capture, then the clock check at placement parasitics, which stops the flow on a miss |
 | `make clock-tree` | the tree view of clk_smp with arrivals at every buffer, leaf and register (DB, CORNER and PARASITICS select the database, corner and parasitics) |
@@ -143,6 +144,11 @@ layout is signed off only when `signoff run` prints `SIGNOFF PASS` for its confi
 | `make revb-picture` | revision B's ECO drawn on its routed layout, in runs/revb.png |
 | `make g1250-TARGET` | any stage or check above for the 1,250 MHz grade, in build/g1250 with the settings of flow/grade_1250.mk (for example `make g1250-place`, `make g1250-finish`, `make g1250-checks`) |
 | `make unit-paths` | the 20 worst setup paths of each unit at SS on the placed database |
+| `make spare-src`, `make spare-synth`, `make metal-src`, `make metal-synth` | the base's copy (release 1.1's sources with eco/strap.patch) and the product's (revision B's copy with it), at the values of the ID settings (eco/ids.toml), and their synthesis |
+| `make spare` | the base stage on a copy of release 1.1's finished database: strap cones, spare groups, hold, route, GDS, and the ECO wire comparison |
+| `make metal` | the metal stage on a copy of the base's finished database: the changed straps' nets moved and routed with every other wire held, GDS, and the ECO wire comparison |
+| `make spare-checks`, `make metal-checks` | the project checks on the base's and the product's layouts, with the strap and spare checks |
+| `make strap-table`, `make spare-table RUN=name`, `make spare-picture` | the strap table of the test description, the spare groups' places for the integration notes, and the base's ECO drawn in runs/spare.png |
 | `make revb-bench-on-release` | revision B's bench on release 1.1's netlists through sign-off's gatesim check, which must fail there |
 
 The project checks cover what `signoff` does not measure. Each was seen to fail on a bad input,
@@ -160,6 +166,8 @@ and the records are in runs/. Timing across a hierarchy does not apply, because 
 | tester vectors | `make check-vectors` | IDCODE, chain flush and BIST vectors replayed on the routed netlist (IDCODE selects the revision's value) |
 | ECO wires | in `make eco` and `make revb` | every net that the ECO did not route, remove or (in revision B) see reworked by the router keeps its wire and pins |
 | cone plan | in `make revb` | the endpoints whose cones differ between the two netlists, proved equal or different by z3 |
+| ID straps | `make check-straps` (in the base's and the product's checks) | 23 strap pairs, each bit's value against the ID settings, each bit a net from its tie cell alone into its capture flop or read mux, on the synthesized and final netlists and the DEF, with each pair abutting |
+| spare cells | `make check-spares` (same) | 60 to 70 groups of the planned makeup, inputs on the group's tie net and outputs open, 0.5 to 1.5% of the cell area, every flop within 15 um of a group, none in a macro halo, a group in each macro channel at each bank boundary |
 | chain order | `make check-chain-order` | revision B's traced chains, their flops in order with clock and polarity, and the flops outside them equal release 1.1's (cell masters are left out, since threshold swaps change them) |
 
 Besides `signoff`, the flow uses Yosys (with read_slang), OpenROAD, OpenSTA, Verilator, Icarus
