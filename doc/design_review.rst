@@ -262,7 +262,8 @@ layouts' figures. Its five findings were fixed in the plan:
        Via1 and may need a Metal1 change.
      - No own GDS compare. Sign-off's ``[frozen]`` base_layers on the product is the metal-only
        check, and every metal and via layer may change.
-     - sign-off's frozen group on sorrento_str_metal
+     - sign-off's frozen group on sorrento_str_metal: base_layers, placement and the other
+       five items 0 changes (metal-2, working folder)
    * - M-2
      - serious
      - A rerun with the chip's manufacturer code (0x00E, say) gives IDCODE 0x2535201D, while
@@ -271,25 +272,29 @@ layouts' figures. Its five findings were fixed in the plan:
        and by the tester vectors. A JEDEC rerun is a configuration of its own, with
        ``[frozen]`` against the same base and the bench's expected IDs changed (integration
        notes). This release does not run it.
-     - tester vectors on the base's and the product's final netlists (check-vectors)
+     - tester vectors on the base's and the product's final netlists (check-vectors): IDCODE
+       0x15352001 and 0x25352001 read from the settings, VECTORS PASS on both (spare-3, metal-2)
    * - M-3
      - medium
      - Spares kept out of the macro channels leave the middle bank's SRAM wrapper registers 20
        to 25 um from any group, on the read path with the BIST muxes.
      - One group in each macro channel at each bank boundary, off the pin-access tracks.
-     - spare-cell check on the base's layout (check-spares)
+     - spare-cell check on the base's layout (check-spares): 6 channel groups, farthest flop
+       13.78 um from a group, a wrapper register of lane 3 (spare-3)
    * - M-4
      - medium
      - A plain DFF spare taken into use leaves the block without full scan.
      - The spare flop is the chains' own scan master, with D, SI, SE and the clock pin tied.
-     - spare-cell check on the base's layout (check-spares)
+     - spare-cell check on the base's layout (check-spares): 63 SDFHx1 flops, every input on
+       the group's tie net, in no chain (spare-3)
    * - M-5
      - medium
      - Without a configuration of its own, the base's full-layer changes would hide behind the
        product's ``[frozen]`` against it (0 moved, 4 nets).
      - The base is sorrento_str_spare, with release 1.1's limits and bench and ``[frozen]``
        against release 1.1's finished database.
-     - sign-off on sorrento_str_spare
+     - sign-off on sorrento_str_spare: frozen 9 of 9 against release 1.1 (spare-3, working
+       folder)
 
 The strap patch was then reviewed on its own, before the base stage was run, by a reviewer who
 had the requirements, the plan and the patch. The reviewer applied it to both copies, ran

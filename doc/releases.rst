@@ -1,14 +1,15 @@
 Sorrento-STR release notes
 ==========================
 
-Sorrento-STR has three signed-off layouts, all from one RTL freeze. Release 1.1 (configuration
-sorrento_str) is the block at 1.1 GHz. Release 1.2 (revision B, sorrento_str_revb) changes two
-identification constants and raises FF hold, as a functional ECO on release 1.1's routed
-database. Release 1.3 (sorrento_str_1250) is the 1,250 MHz grade of revision B. Release 1.0 was
-built but not signed off. The three signed-off layouts were built and signed off together in run
-signoff-5 on commit 39c47d9, and their figures against the targets are tabled in the README,
-section Targets and results. Each figure below names the run that made it, and the run records
-are kept in runs/. Figures that rest on the SRAMs' typical-only model are marked as estimates.
+Sorrento-STR has three signed-off layouts, all from one RTL freeze, and a fourth release in work.
+Release 1.1 (configuration sorrento_str) is the block at 1.1 GHz. Release 1.2 (revision B,
+sorrento_str_revb) changes two identification constants and raises FF hold, as a functional ECO on
+release 1.1's routed database. Release 1.3 (sorrento_str_1250) is the 1,250 MHz grade of revision B.
+Release 1.0 was built but not signed off. The three signed-off layouts were built and signed off
+together in run signoff-5 on commit 39c47d9, and their figures against the targets are tabled in the
+README, section Targets and results. Each figure below names the run that made it, and the run
+records are kept in runs/. Figures that rest on the SRAMs' typical-only model are marked as
+estimates.
 
 RTL and verification
 --------------------
@@ -237,6 +238,68 @@ g1250-check-views`` and read back there. They are the routed GDS, the abstract L
 shift and capture with the grade's period and budgets, a timing model at SS, TT and FF, and the
 chain order. Each timing model is written in a session of its corner, without driving cells.
 
+Release 1.4 (metal-programmable IDs and spare cells)
+----------------------------------------------------
+
+Release 1.4 prepares the block for metal-only changes. Its base, sorrento_str_spare, is a
+full-layer ECO on release 1.1's finished database with release 1.1's function. The IDCODE version
+[31:28] and manufacturer [11:1] fields and the low byte of the APB ``ID`` register come from 23
+metal straps (``str_id_strap``, a tie-high and a tie-low cell side by side), and 63 spare groups
+stand over the core. Its product, sorrento_str_metal, is a metal-only stage on the base that moves
+four straps (IDCODE bits 28 and 29, APB ``ID`` bits 0 and 1) to give revision B's IDs (0x25352001,
+0x53545232). The strap patch (eco/strap.patch) is applied to copies of release 1.1's sources and
+of revision B's patched copy, at the values of one ID settings file (eco/ids.toml). The strap
+table is in the Sorrento-STR test description and the spare groups' places in the integration
+notes. The patch was reviewed before the base was built (findings S-1 to S-3 in the design
+review).
+
+.. figure:: ../runs/spare.png
+
+   The base's ECO on release 1.1's layout, with the straps and spare groups marked (spare-3).
+
+The figures below come from the working folder's runs spare-3 and metal-2 (2b1fb53), next to
+revision B's of signoff-4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (spare-3)
+     - product (metal-2)
+     - revision B (signoff-4)
+   * - cells added, removed, resized, moved
+     - 1,037 (262 cone, 46 strap, 693 spare, 36 delay), 136, 229, 0
+     - 0, 0, 0, 0 against the base
+     - 134, 26, 229, 0
+   * - nets rerouted (sign-off's count)
+     - 881: 532 routed, 222 reworked by the router, 128 removed
+     - 5: the four strap nets and _00260_ (metal-1)
+     - 323
+   * - spare groups
+     - 63 (57 on the grid, 6 in the channels), 76.2 um2, 1.16% of the cell area, farthest flop 13.78 um
+     - the base's
+     - none
+   * - utilization (routed), placed cells
+     - 56.3%, 49,030
+     - 56.3%, 49,030
+     - 55.8%, 48,237
+   * - setup at SS, hold at FF
+     - +73.6 ps, +7.2 ps
+     - +73.6 ps, +7.2 ps
+     - +74.2 ps, +6.2 ps
+   * - power at SS
+     - 67.7 mW (estimate)
+     - 67.7 mW (estimate)
+     - 67.7 mW (estimate)
+
+Both sign-off runs in the working folder gave 29 passed, with the record alone failing, because
+neither configuration has a record row yet. Every own check passed on both layouts. Release 1.4 is
+not signed off. The closing run signoff-6 must build all five configurations from a clean clone,
+record the rows of the base and the product, and compare the three released layouts' DEFs with
+signoff-5's. In this session's working build, release 1.1, revision B and the grade, rebuilt
+without ABC_DELAY_PS, gave signoff-5's final DEF digests (bb17dd27d489bd91, bd05c73d5988b6ac and
+770c91db3249f22b).
+
 Continuous integration
 ----------------------
 
@@ -288,9 +351,13 @@ Open items
 - The synthesis setting ABC_DELAY_PS (820 ps, and 720 ps in the grade) has been removed from
   flow/config.mk and flow/grade_1250.mk. It never reached ABC, because Yosys puts the ``-D``
   target where an ABC script says {D}, and the synthesis script's ABC script has none. ABC maps
-  for least delay without a target, as it did for all releases, and the grade met timing that
-  way. The netlists therefore do not change. The final DEFs' digests are to be compared with
-  signoff-5's in the next closing run, signoff-6, and this has not been shown yet.
+  for least delay without a target, as it did for all releases. Release 1.1, revision B and the
+  grade rebuilt without it in the working folder gave signoff-5's final DEF digests. The closing
+  run signoff-6 is still to show this from a clean clone.
+- The metal stage's scratch route holds every other wire as special wires, which the router's pin
+  access patches do not see. In metal-2 one patch broke M2 corner spacing to a held via, and the
+  stage's retry routed that held net (_00260_) again, so the product reroutes five nets.
+- The base stage's route reworks about 220 nets that it was not asked to route (spare-3).
 - The early sign-off fails the exception ``set_false_path -setup -from [get_ports {scan_in[*]}]``
   as matching no path on the grade's synthesized netlist and on its database before the stitch.
   The scan inputs drive nothing before the chains are stitched, although the tool's help says
@@ -300,7 +367,8 @@ Open items
   takes about 15 minutes a pass at 7 threads. In its second pass it met DRT-1231 on the SI pin of
   a scan flop that the stage had not touched. The retry then rerouted that flop's nets, its clock
   leaf net among them, and the router reworked 46 nets unasked (grade-eco-1).
-- IDCODE's manufacturer field is 0x000, to be replaced by the chip's JEDEC code.
+- IDCODE's manufacturer field is 0x000. Release 1.4 puts it in metal straps, and the chip's JEDEC
+  code is a later metal stage on its base (integration notes).
 
 Observations
 ------------

@@ -488,9 +488,51 @@ Runs
      -
      -
      - release-1.3
+   * - metal-trial (scratch route of four nets on release 1.1's layout, working folder)
+     - 6c46dfc
+     - four nets routed with 48,523 held as special wires, ECO WIRES PASS
+     -
+     -
+     -
+     - scratch route
+     - 0 router violations
+     - 4 nets rerouted, no other wire changed
+     - metal-trial
+   * - spare-1 (make spare on release 1.1's layout rebuilt in the working folder, ABC_DELAY_PS removed)
+     - 2f6bf35 and fixes up to bf77944
+     - base to GDS, ECO WIRES PASS; sign-off stopped on the netlist (net and cell named alike) and grid (1,260 supply pins open)
+     -
+     -
+     -
+     - incremental
+     - 0 router violations
+     - 1,037 cells added, 136 removed, 230 swaps, 532 nets routed, 217 reworked
+     - spare-1
+   * - spare-2 and metal-1 (working folder)
+     - 3c3cd4e (before the port buffer and open-net fixes)
+     - base: 27 passed, frozen clock_tree, electrical (tdi) and record failed; product: 27 passed, electrical, goals (4 cells added and removed) and record failed; own checks pass on the base
+     - +74.2 ps
+     - 0
+     - +7.3 ps
+     - incremental
+     - 0 router violations
+     - base 1,014 cells added as counted; product 4 nets
+     - spare-1, metal-1
+   * - spare-3 and metal-2 (working folder, sign-off without a record row)
+     - 2b1fb53
+     - SIGNOFF FAIL sorrento_str_spare and sorrento_str_metal, 29 passed each, record alone failed (no row yet); every own check passes on both layouts
+     - +73.6 ps
+     - 0
+     - +7.2 ps
+     - incremental; scratch route for the product
+     - 0 router violations; drc, lvs and routing pass
+     - base 1,037 added, 136 removed, 229 resized, 0 moved, 881 nets; product 0 cells, 5 nets
+     - spare-1, metal-1
 
 The layout picture (final.png) and the unit picture (units.png) are made by ``make picture`` and
 ``make unit-picture`` from the routed DEF of signoff-3, and g1250.png by ``make g1250-picture``
 from the 1,250 MHz grade's routed DEF of grade-eco-1. placed.png is the placed DEF of place-1.
 revb.png is made by ``make revb-picture`` from revision B's routed DEF of signoff-4's closing pass:
 the cells and nets that its ECO added, removed or routed.
+spare.png is made by ``make spare-picture`` from the base's routed DEF of spare-3: the strap cones,
+the ID straps, the spare groups, the delay cells and the nets that the base stage routed.

@@ -10,7 +10,9 @@ has full scan, an at-speed March C- memory BIST and an IEEE 1149.1 TAP.
 Three layouts are signed off. Release 1.1 (configuration sorrento_str) is the block at 1.1 GHz.
 Release 1.2 (revision B, sorrento_str_revb) changes the IDCODE and the APB `ID` and raises FF
 hold, as a functional ECO on release 1.1's routed database. Release 1.3 (the 1,250 MHz grade,
-sorrento_str_1250) is revision B hardened a second time with clk_smp at 1.25 GHz.
+sorrento_str_1250) is revision B hardened a second time with clk_smp at 1.25 GHz. Release 1.4, which
+puts the IDs in metal straps and spare cells over the core (base sorrento_str_spare, product
+sorrento_str_metal), is built but not yet signed off.
 
 <img src="runs/final.png" alt="Routed layout of release 1.1 (signoff-3)" width="600">
 
@@ -85,14 +87,23 @@ Open:
 
 - The grade's hold at FF (+5.9 ps against +5 ps) and the setup of its sample inputs (+69.4 ps)
   pass with little room.
+- Release 1.4 is not signed off. Its base and product reach GDS by make, and in the working
+  folder both sign-off runs give 29 passed with only the record failing, since neither has a
+  record row, and every project check passes (runs spare-1 and metal-1, 2b1fb53). The closing run
+  signoff-6, with the five configurations from a clean clone, the two new record rows and the
+  release runs, is still to be made.
 - The synthesis setting ABC_DELAY_PS was removed after signoff-5, since it never reached ABC.
-  ABC maps for least delay without a target, and the netlists do not change. The next closing
-  run, signoff-6, will compare the final DEFs' digests with signoff-5's.
+  ABC maps for least delay without a target. Rebuilt without it in the working folder, the three
+  released layouts give signoff-5's final DEF digests. signoff-6 is to show this from a clean
+  clone.
+- The metal stage reroutes one held net beside a moved strap net, because the router's pin
+  access patches do not see the held special wires (metal-1).
 - The grade's early sign-off runs on its placed database, because on the synthesized netlist the
   scan input exception matches no path.
 - The ECO route reworks nets that it was not asked to route, and the grade's ECO route runs the
   detailed router over the whole block.
-- IDCODE's manufacturer field is 0x000, to be replaced by the chip's JEDEC code.
+- IDCODE's manufacturer field is 0x000. In release 1.4 it is set by metal straps, and the chip's
+  JEDEC code is a later metal stage on the base (integration notes).
 
 The release notes list the other open items and the behaviour noticed in the runs.
 
