@@ -6,6 +6,8 @@ import re
 import sys
 from collections import defaultdict
 
+from lefdef import Library, components, connections, statements, unescape, units
+
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DLL|DHL|ICG|fakeram)")
 BUFFER = re.compile(r"^(BUF|HB)")
 TIE = re.compile(r"^TIE(HI|LO)x1_ASAP7_75t_")
@@ -27,40 +29,6 @@ def endpoint(field, bit):
     if field == "manufacturer":
         return (f"u_tap.data_shift[{1 + bit}]_reg", "D")
     return ("PIN", f"apb_prdata[{bit}]")
-
-
-def unescape(name):
-    return re.sub(r"\\(.)", r"\1", name)
-
-
-# LEF
-
-class Library:
-    def __init__(self, paths):
-        self.directions = defaultdict(dict)
-        self.size = {}
-        for path in paths:
-            macro = pin = None
-            with open(path) as file:
-                for line in file:
-                    words = line.split()
-                    if len(words) >= 2 and words[0] == "MACRO":
-                        macro, pin = words[1], None
-                    elif macro and len(words) >= 4 and words[0] == "SIZE":
-                        self.size[macro] = (float(words[1]), float(words[3]))
-                    elif macro and len(words) >= 2 and words[0] == "PIN":
-                        pin = words[1]
-                    elif macro and pin and len(words) >= 2 and words[0] == "DIRECTION":
-                        self.directions[macro][pin] = words[1]
-                    elif macro and pin and len(words) >= 2 and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
-                        self.directions[macro][pin] = "SUPPLY"
-                    elif len(words) == 2 and words[0] == "END" and words[1] == pin:
-                        pin = None
-        if not self.directions:
-            raise ValueError("no MACRO with pins in the LEF files")
-
-    def direction(self, master, pin):
-        return self.directions.get(master, {}).get(pin)
 
 
 class Design:
@@ -281,72 +249,32 @@ def read_verilog(path):
 
 # DEF
 
-def def_statements(text, section):
-    match = re.search(rf"^{section} (\d+) ;(.*?)^END {section}", text, re.S | re.M)
-    if not match:
-        raise ValueError(f"no {section} section")
-    parts = match.group(2).split(";")
-    if parts[-1].strip():
-        raise ValueError(f"{section} ends inside a statement")
-    statements = [part.strip() for part in parts[:-1]]
-    for statement in statements:
-        if not statement.startswith("- "):
-            raise ValueError(f"{section}: unparsed statement '{statement[:60]}'")
-    if len(statements) != int(match.group(1)):
-        raise ValueError(f"{section} declares {match.group(1)}, {len(statements)} read")
-    return statements
-
-
 def read_def(path):
     with open(path) as file:
         text = file.read()
     design = Design()
-    match = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
-    if not match:
-        raise ValueError(f"{path}: no UNITS")
-    design.unit = int(match.group(1))
+    design.unit = units(text, path)
     for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) ", text, re.M):
         design.rows.add(int(match.group(2)))
     if not design.rows:
         raise ValueError(f"{path}: no ROW")
 
-    for statement in def_statements(text, "COMPONENTS"):
-        words = statement.split()
-        if len(words) < 3 or (len(words) > 3 and words[3] != "+"):
-            raise ValueError(f"{path}: unparsed component '{statement[:60]}'")
-        name = unescape(words[1])
-        design.master[name] = words[2]
-        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", " ".join(words))
-        if place:
-            design.placement[name] = (int(place.group(1)), int(place.group(2)), place.group(3))
-        elif re.search(r"\+ (PLACED|FIXED|COVER) ", statement):
-            raise ValueError(f"{path}: unparsed placement of {name}")
+    design.master, design.placement = components(text, path)
 
-    for statement in def_statements(text, "PINS"):
+    for statement in statements(text, "PINS"):
         words = statement.split()
         direction = re.search(r"\+ DIRECTION (\S+)", statement)
         if len(words) < 2 or not direction:
             raise ValueError(f"{path}: unparsed pin '{statement[:60]}'")
         design.port_direction[unescape(words[1])] = direction.group(1)
 
-    for statement in def_statements(text, "NETS"):
-        words = statement.split()
-        if len(words) < 2:
-            raise ValueError(f"{path}: unparsed net '{statement[:60]}'")
-        net = unescape(words[1])
-        index = 2
-        while index < len(words) and words[index] != "+":
-            if words[index] == "(" and index + 3 < len(words) and words[index + 3] == ")":
-                inst, pin = unescape(words[index + 1]), unescape(words[index + 2])
-                if inst == "PIN":
-                    design.net_pins[net].append(("PIN", pin))
-                elif inst in design.master:
-                    design.connect(inst, pin, net)
-                else:
-                    raise ValueError(f"{path}: net {net} connects {inst}, which is no component")
-                index += 4
+    for statement in statements(text, "NETS"):
+        net, pins = connections(statement, path, design.master)
+        for inst, pin in pins:
+            if inst == "PIN":
+                design.net_pins[net].append(("PIN", pin))
             else:
-                raise ValueError(f"{path}: net {net}: unparsed connection at '{' '.join(words[index:index + 5])}'")
+                design.connect(inst, pin, net)
     return design
 
 
@@ -433,6 +361,8 @@ def main():
 
     try:
         library = Library(args.lef)
+        if not library.directions:
+            raise ValueError("no MACRO with pins in the LEF files")
         expected = read_expected(args.straps)
         design = read_def(args.def_path) if args.def_path else read_verilog(args.netlist)
     except (OSError, ValueError) as error:

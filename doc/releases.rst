@@ -306,7 +306,7 @@ Continuous integration
 CI (``bash .ci/run``) has grown with the releases. It first ran the function sign-off beside the
 flow through placement, then added revision B's lock, design and bench on the patched copy, and
 then the grade's flow through placement with its lock, design, early sign-off, floorplan and scan
-chain checks.
+chain checks, and last the lock, design and bench of release 1.4's base and product.
 
 .. list-table::
    :header-rows: 1
@@ -335,6 +335,10 @@ chain checks.
      - 39c47d9
      - 16 passed, 0 failed, 22 min 49 s
      - the first hour of signoff-5's build
+   * - ci18 (clean clone)
+     - e754988
+     - 19 passed, 0 failed, 10 min 43 s
+     - the last sign-off runs of spare-3 and metal-2
 
 Open items
 ----------

@@ -528,6 +528,16 @@ Runs
      - 0 router violations; drc, lvs and routing pass
      - base 1,037 added, 136 removed, 229 resized, 0 moved, 881 nets; product 0 cells, 5 nets
      - spare-1, metal-1
+   * - ci18 (bash .ci/run, clean clone, empty HOME)
+     - e754988
+     - CI, 19 passed, 0 failed, 10 min 43 s, with release 1.4's lock, design and bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - release notes (continuous integration)
 
 The layout picture (final.png) and the unit picture (units.png) are made by ``make picture`` and
 ``make unit-picture`` from the routed DEF of signoff-3, and g1250.png by ``make g1250-picture``

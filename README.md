@@ -81,7 +81,7 @@ Closed:
   chain order is unchanged. `signoff run --release` passes on all three (runs/release-1.3).
 - The test description, the tester vectors, the hand-off views with their read-back and the
   integration notes for a chip of four slices.
-- CI gave 16 passed, 0 failed in 22 min 49 s from a clean clone of 39c47d9 (ci17).
+- CI gave 19 passed, 0 failed in 10 min 43 s from a clean clone of e754988 (ci18).
 
 Open:
 
