@@ -132,6 +132,8 @@ module str_apb_regs (
     // Flops launch every status signal, so that no gate sits in front of a synchronizer.
     logic        locked_launch;
     logic        reset_launch;
+    logic [4:0]  slip_hold;           // clk_smp cycles left in the slip reset
+    logic        slip_reset_launch;
     logic [15:0] slip_gray;
 
     always_ff @(posedge clk_smp) begin
@@ -139,10 +141,29 @@ module str_apb_regs (
         reset_launch  <= smp_reset;
     end
 
+    // Slip reset
+    // The reset clears many Gray bits at once, and their paths may differ by up to a clk_smp
+    // period, so pclk could decode a mix. A separate flag held 31 cycles past smp_reset makes
+    // SLIPS read 0, and the bits are cleared at 16, so the flag leads and trails the clear by
+    // 16 cycles, more than a pclk period and the path spread.
     always_ff @(posedge clk_smp) begin
         if (smp_reset) begin
+            slip_hold <= 5'd31;
+        end else if (slip_hold != 5'd0) begin
+            slip_hold <= slip_hold - 5'd1;
+        end
+    end
+
+    always_ff @(posedge clk_smp) begin
+        slip_reset_launch <= smp_reset || (slip_hold != 5'd0);
+    end
+
+    // The slip count is held in reset for two blocks after smp_reset, so it is still 0 when the
+    // Gray code follows it again.
+    always_ff @(posedge clk_smp) begin
+        if (!smp_reset && slip_hold == 5'd16) begin
             slip_gray <= '0;
-        end else begin
+        end else if (!smp_reset && slip_hold == 5'd0) begin
             slip_gray <= slip_count ^ (slip_count >> 1);
         end
     end
@@ -150,7 +171,9 @@ module str_apb_regs (
     // STATUS CROSSING, PCLK SIDE
     logic        locked_sync;
     logic        smp_reset_sync;
+    logic        slip_reset_sync;
     logic [15:0] slip_gray_sync;
+    logic [15:0] slip_decoded;
     logic [15:0] slips;
 
     str_sync #(.RESET_VALUE(1'b0)) u_locked_sync (
@@ -167,6 +190,13 @@ module str_apb_regs (
         .q     (smp_reset_sync)
     );
 
+    str_sync #(.RESET_VALUE(1'b1)) u_slip_reset_sync (
+        .clk   (pclk),
+        .reset (apb_reset),
+        .d     (slip_reset_launch),
+        .q     (slip_reset_sync)
+    );
+
     for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_slip
         str_sync #(.RESET_VALUE(1'b0)) u_slip_sync (
             .clk   (pclk),
@@ -175,8 +205,11 @@ module str_apb_regs (
             .q     (slip_gray_sync[bit_index])
         );
 
-        assign slips[bit_index] = ^slip_gray_sync[15:bit_index];
+        assign slip_decoded[bit_index] = ^slip_gray_sync[15:bit_index];
     end
+
+    // Slips read 0 while the slip reset flag is up, since the Gray bits may be part cleared.
+    assign slips = slip_reset_sync ? 16'd0 : slip_decoded;
 
     // TRANSFER, PCLK SIDE
     // The acknowledge synchronizer resets to 1, so that after its own reset this side waits to

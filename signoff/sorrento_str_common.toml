@@ -32,8 +32,8 @@ reason = "in capture the tester drives clk_smp, pclk and tck as one synchronous 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.request_reg", "u_apb.acknowledge_reg", "u_apb.locked_launch_reg", "u_apb.reset_launch_reg", "u_apb.slip_gray[*]_reg", "u_mbist.done_reg", "u_mbist.running_reg", "u_tap.bist_request_reg"]
-reason = "single-bit levels of the configuration handshake, the lock and reset flags, the BIST request, running and done flags, and the Gray-coded slip count, each into a two-flop str_sync"
+from = ["u_apb.request_reg", "u_apb.acknowledge_reg", "u_apb.locked_launch_reg", "u_apb.reset_launch_reg", "u_apb.slip_reset_launch_reg", "u_apb.slip_gray[*]_reg", "u_mbist.done_reg", "u_mbist.running_reg", "u_tap.bist_request_reg"]
+reason = "single-bit levels of the configuration handshake, the lock, reset and slip reset flags, the BIST request, running and done flags, and the Gray-coded slip count, each into a two-flop str_sync. The Gray bits change one at a time, except when they are cleared 16 clk_smp cycles after a reset or BIST run, and the slip reset flag, which rises with the reset and falls 16 cycles after the clear, holds SLIPS at 0 across that change"
 
 [[crossing]]
 scheme = "qualified"
