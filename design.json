@@ -69,9 +69,9 @@
       "+test=workload",
       "+test=rate_low",
       "+test=rate_high",
-      "+test=ppm_plus",
       "+test=ppm_minus",
       "+test=gaps",
+      "+test=rate_offset",
       "+test=reset_smp",
       "+test=reset_apb",
       "+test=bist",

@@ -3,10 +3,10 @@ from functools import lru_cache
 import numpy as np
 
 from model.accumulator import ONE
-from model.block import configurations
+from model.block import APPLY_BLOCK, configurations
 from model.estimator import BLOCK_WORDS, PREFILTER_DELAY, PhaseEstimator, correlate
 from model.signal import Transmission
-from model.vectors import DEFAULT_TAPS, RUNS, Stimulus
+from model.vectors import DEFAULT_TAPS, RUNS, Run, Stimulus
 
 TOLERANCE = 1 / 16  # samples
 
@@ -16,6 +16,13 @@ BIAS_TIMINGS = (0.6, 2.6)
 BIAS_BLOCKS = 600
 SETTLED_BLOCK = 300
 
+# RATE held at 4 while the transmission is off it
+OFFSETS_PPM = (50.0, -50.0, 100.0, -100.0, 400.0, -400.0)
+OFFSET_GAINS = tuple(range(8))
+OFFSET_BLOCKS = 1200
+OFFSET_SETTLED_BLOCK = 600
+OFFSET_RUN_SETTLED_BLOCK = 250
+
 
 def circular(error, rate):
     return (error + rate / 2) % rate - rate / 2
@@ -24,36 +31,56 @@ def circular(error, rate):
 # ESTIMATOR BIAS
 
 @lru_cache(maxsize=None)
-def bias_stimulus(rate, timing):
-    words = BIAS_BLOCKS * BLOCK_WORDS
-    transmission = Transmission(words, rate / ONE, timing, seed=21)
+def bias_stimulus(rate, timing, offset_ppm=0.0, blocks=BIAS_BLOCKS):
+    words = blocks * BLOCK_WORDS
+    transmission = Transmission(words, rate / ONE * (1 + offset_ppm * 1e-6), timing, seed=21)
     return transmission, correlate(transmission.i, transmission.q, np.ones(words, dtype=bool))
 
 
-def block_errors(rate, gain, timing):
+@lru_cache(maxsize=None)
+def block_errors(rate, gain, timing, offset_ppm=0.0, blocks=BIAS_BLOCKS):
     """Error of every block's position estimate against the transmitted timing, in samples."""
-    transmission, sums = bias_stimulus(rate, timing)
+    transmission, sums = bias_stimulus(rate, timing, offset_ppm, blocks)
+    period = transmission.rate
     estimator = PhaseEstimator()
     errors = []
-    for n, configuration in enumerate(configurations(BIAS_BLOCKS, rate, gain, True)):
+    for n, configuration in enumerate(configurations(blocks, rate, gain, True)):
         position, _, valid = estimator.step(sums[n], *configuration)
         if valid:
             start = 4 * BLOCK_WORDS * n - PREFILTER_DELAY
-            truth = (transmission.instants[0] - start) % (rate / ONE) - PREFILTER_DELAY
-            errors.append(circular(position / ONE - truth, rate / ONE))
+            truth = (transmission.instants[0] - start) % period - PREFILTER_DELAY
+            errors.append(circular(position / ONE - truth, period))
     return np.array(errors)
 
 
-def estimator_bias(rate, gain):
+def estimator_bias(rate, gain, offset_ppm=0.0):
     """Mean settled error per timing, against the transmitted timing and against gain 2^0."""
+    blocks, settled = (OFFSET_BLOCKS, OFFSET_SETTLED_BLOCK) if offset_ppm else (BIAS_BLOCKS, SETTLED_BLOCK)
     bias = []
     residual = []
     for timing in BIAS_TIMINGS:
-        smoothed = block_errors(rate, gain, timing)[SETTLED_BLOCK:].mean()
-        unsmoothed = block_errors(rate, 0, timing)[SETTLED_BLOCK:].mean()
+        smoothed = block_errors(rate, gain, timing, offset_ppm, blocks)[settled:].mean()
+        unsmoothed = block_errors(rate, 0, timing, offset_ppm, blocks)[settled:].mean()
         bias.append(smoothed)
         residual.append(smoothed - unsmoothed)
     return bias, residual
+
+
+def rate_write_errors(gain, written_rate):
+    """Errors with the symbols 100 ppm slow, RATE at 4 until block 600 and written_rate from it."""
+    transmission, sums = bias_stimulus(0x400000, BIAS_TIMINGS[0], 100.0, OFFSET_BLOCKS)
+    rates = [0x400000] * OFFSET_SETTLED_BLOCK + [written_rate] * (OFFSET_BLOCKS - OFFSET_SETTLED_BLOCK)
+    estimator = PhaseEstimator()
+    errors = []
+    for n, configuration in enumerate(configurations(OFFSET_BLOCKS, 0x400000, gain, True)):
+        if n >= APPLY_BLOCK:
+            configuration = (rates[n], gain, True)
+        position, _, valid = estimator.step(sums[n], *configuration)
+        if valid:
+            start = 4 * BLOCK_WORDS * n - PREFILTER_DELAY
+            truth = (transmission.instants[0] - start) % transmission.rate - PREFILTER_DELAY
+            errors.append(circular(position / ONE - truth, transmission.rate))
+    return np.array(errors)
 
 
 # VECTOR RUNS
@@ -69,14 +96,31 @@ def lock_block(result):
     return result.locked.index(True)
 
 
-def position_errors(name):
+def position_errors(name, first_block=None):
     """Errors of the emitted symbols from the first locked block on, exact and at the phase centre."""
     stimulus, result = simulation(name)
-    start = BLOCK_WORDS * lock_block(result)
+    start = BLOCK_WORDS * (lock_block(result) if first_block is None else first_block)
     emitted = [symbol for symbol in result.emitted if symbol.word >= start]
     _, exact = stimulus.transmission.nearest([symbol.exact for symbol in emitted])
     _, centre = stimulus.transmission.nearest([symbol.instant for symbol in emitted])
     return exact, centre
+
+
+@lru_cache(maxsize=None)
+def offset_simulation(offset_ppm, gain):
+    run = Run(f"offset {offset_ppm:+.0f} ppm gain {gain}", 0x400000, OFFSET_BLOCKS * BLOCK_WORDS, 1.30, 23,
+              gain=gain, offset_ppm=offset_ppm)
+    stimulus = Stimulus(run)
+    return stimulus, stimulus.simulate()
+
+
+def offset_position_errors(offset_ppm, gain):
+    """Errors of the emitted symbols from the settled block on, with RATE held at 4."""
+    stimulus, result = offset_simulation(offset_ppm, gain)
+    start = BLOCK_WORDS * OFFSET_SETTLED_BLOCK
+    emitted = [symbol for symbol in result.emitted if symbol.word >= start]
+    _, exact = stimulus.transmission.nearest([symbol.exact for symbol in emitted])
+    return exact
 
 
 def symbol_count(name, taps=DEFAULT_TAPS):

@@ -5,6 +5,10 @@ import numpy as np
 PREFILTER = (-1, 0, 3, 4, 3, 0, -1)
 PREFILTER_DELAY = 3
 BLOCK_WORDS = 64
+TURN_FRACTION = 8  # residual turn in 2^-24 turn per block
+TURN_LIMIT = 1 << 19
+STATE_GAIN_LIMIT = 4
+AGE_LIMIT = 31
 CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1)
 ATAN_TABLE = tuple(math.floor(65536 * math.atan(j / 128) / (2 * math.pi) + 0.5) for j in range(129))
 
@@ -82,39 +86,72 @@ def arctangent(y, x):
     return turn % 65536
 
 
+def saturate(turn):
+    return max(-TURN_LIMIT, min(TURN_LIMIT - 1, turn))
+
+
 class PhaseEstimator:
 
     def __init__(self):
-        self.real = 0
-        self.imaginary = 0
+        self.clear()
+
+    def clear(self):
+        self.state = (0, 0)  # (sr, si), smoothed at min(k, 4)
+        self.output = None  # o, angle with 8 fraction bits, smoothed on at k
+        self.residual = 0  # phi, the turn per block that psi leaves
+        self.rate = None  # RATE of the previous block
+        self.previous = None  # state angle of the previous block
+        self.age = 0  # blocks since the state was cleared, saturating
 
     def step(self, sums, rate, gain, enable):
         """Packet (pos, rate, valid) of one block from its correlator sums."""
         if not enable:
-            self.real = 0
-            self.imaginary = 0
+            self.clear()
             return 0, rate, False
 
+        # a new RATE is taken as the true ratio
+        if rate != self.rate:
+            self.residual = 0
+        self.rate = rate
+
         angle, centre = rate_constants(rate)
+        turn = angle + (self.residual >> TURN_FRACTION)
+        state_gain = min(gain, STATE_GAIN_LIMIT)
 
         # scale
         scaled_real = sums[0] >> 2
         scaled_imaginary = sums[1] >> 2
 
         # turn the state
-        x, y = rotate(self.real, self.imaginary, angle)
+        x, y = rotate(self.state[0], self.state[1], turn)
         turned_real = wrap(remove_gain(x), 20)
         turned_imaginary = wrap(remove_gain(y), 20)
 
         # smooth
-        self.real = wrap(turned_real + ((scaled_real - turned_real) >> gain), 20)
-        self.imaginary = wrap(turned_imaginary + ((scaled_imaginary - turned_imaginary) >> gain), 20)
+        self.state = (wrap(turned_real + ((scaled_real - turned_real) >> state_gain), 20),
+                      wrap(turned_imaginary + ((scaled_imaginary - turned_imaginary) >> state_gain), 20))
+        phase = arctangent(self.state[1], self.state[0])
+
+        # output angle, smoothed on by 2^-(k-4) along the same turn
+        shift = gain - STATE_GAIN_LIMIT if gain > STATE_GAIN_LIMIT and self.output is not None else 0
+        predicted = ((self.output or 0) + (turn << 8)) % (1 << 24)
+        self.output = (predicted + (wrap((phase << 8) - predicted, 24) >> shift)) % (1 << 24)
 
         # timing
-        phase = arctangent(self.imaginary, self.real)
-        fraction = (centre - phase) % 65536
-        position = wrap(((fraction * rate) >> 16) - (PREFILTER_DELAY << 20), 24)
-        return position, rate, True
+        fraction = (centre + (self.residual >> (TURN_FRACTION + 1)) - (self.output >> 8)) % 65536
+        symbol = rate - (self.residual >> TURN_FRACTION)
+        position = wrap(((fraction * symbol) >> 16) - (PREFILTER_DELAY << 20), 24)
+
+        # residual turn
+        # The state's angle moves by the applied turn plus its pull towards the sums, and phi
+        # integrates the pull once the state has had 2^k blocks to build up.
+        self.age = min(self.age + 1, AGE_LIMIT)
+        current = phase if self.state != (0, 0) else None
+        if current is not None and self.previous is not None and self.age > 1 << state_gain:
+            pull = wrap(current - self.previous - turn, 16)
+            self.residual = saturate(self.residual + ((pull << TURN_FRACTION) >> (state_gain + 2)))
+        self.previous = current
+        return position, symbol, True
 
 
 def estimate(samples_i, samples_q, valid, configurations):

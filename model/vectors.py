@@ -25,6 +25,12 @@ class Run:
     gaps: tuple = ()  # (first word, length)
     lone_second: int = 0  # two-symbol words whose first symbol a one-word gap removes
     bursts: tuple = ()  # (first word, length) of valid words held at -511 on I and Q
+    offset_ppm: float = 0.0  # transmitted samples per symbol against RATE
+    noise: float = 3.0  # Gaussian, LSB on I and on Q
+
+    @property
+    def samples_per_symbol(self):
+        return self.rate / ONE * (1 + self.offset_ppm * 1e-6)
 
 
 RUNS = (
@@ -42,6 +48,9 @@ RUNS = (
         gaps=((1000, 16), (2552, 16), (3333, 16), (5000, 16), (7000, 16),
               (1500, 1), (1777, 1), (4100, 1), (6001, 1), (6400, 1), (8000, 1)),
         lone_second=4, bursts=((4500, 3),)),
+
+    # RATE left at 4 while the symbols come 100 ppm slower, with the angle smoothed on above k = 4
+    Run("rate_offset", 0x400000, 25600, 1.30, 19, gain=6, alphabet="16apsk", offset_ppm=100.0),
 )
 
 
@@ -49,7 +58,8 @@ class Stimulus:
 
     def __init__(self, run, zero_gaps=False):
         self.run = run
-        self.transmission = Transmission(run.words, run.rate / ONE, run.timing, run.alphabet, seed=run.seed)
+        self.transmission = Transmission(run.words, run.samples_per_symbol, run.timing, run.alphabet, run.noise,
+                                         run.seed)
         self.i = self.transmission.i.copy()
         self.q = self.transmission.q.copy()
         self.valid = np.ones(run.words, dtype=bool)

@@ -18,6 +18,7 @@ module str_phase_estimator (
 
     localparam logic [23:0] RATE_LOWEST  = 24'h3FC28F;
     localparam logic [23:0] RATE_HIGHEST = 24'h403D71;
+    localparam int          CORDIC_REACH = 18181;  // sum of the 14 angles
 
     // turn schedule, cycles after word_first
     localparam logic [5:0] TURN_LOAD = 6'd32;  // psi and the previous state are ready
@@ -31,9 +32,11 @@ module str_phase_estimator (
     localparam logic [4:0] STEP_ORDER     = 5'd4;
     localparam logic [4:0] STEP_DIVIDE    = 5'd5;   // first of seven
     localparam logic [4:0] STEP_TABLE     = 5'd12;
-    localparam logic [4:0] STEP_FRACTION  = 5'd13;
-    localparam logic [4:0] STEP_MULTIPLY  = 5'd14;  // first of eight
-    localparam logic [4:0] STEP_LAST      = 5'd22;
+    localparam logic [4:0] STEP_ANGLE     = 5'd13;
+    localparam logic [4:0] STEP_OUTPUT    = 5'd14;
+    localparam logic [4:0] STEP_RESIDUAL  = 5'd15;
+    localparam logic [4:0] STEP_MULTIPLY  = 5'd16;  // first of eight
+    localparam logic [4:0] STEP_LAST      = 5'd24;
 
     localparam logic [4:0] DIVIDE_LAST = 5'd25;
 
@@ -195,6 +198,17 @@ module str_phase_estimator (
         endcase
     endfunction
 
+    // RESIDUAL SATURATION
+    function automatic logic signed [19:0] saturated(input logic signed [22:0] value);
+        if (value > 23'sd524287) begin
+            saturated = 20'sd524287;
+        end else if (value < -23'sd524288) begin
+            saturated = -20'sd524288;
+        end else begin
+            saturated = 20'(value);
+        end
+    endfunction
+
     // CONFIGURATION
     // The set for block n is sampled in the cycle after word 64n. The sums of block n arrive only
     // after the set of block n+1 has been sampled, so two sets are held: next_* for the block at the
@@ -207,7 +221,6 @@ module str_phase_estimator (
     logic signed [13:0] next_c;
     logic               next_known;    // next_* loaded since reset
     logic [23:0]        block_rate;
-    logic [25:0]        block_rate_triple;
     logic [2:0]         block_gain;
     logic               block_enable;
     logic signed [13:0] block_c;
@@ -236,7 +249,6 @@ module str_phase_estimator (
             next_rate         <= cfg_rate;
             next_gain         <= cfg_gain;
             block_rate        <= next_rate;
-            block_rate_triple <= 26'(next_rate) + (26'(next_rate) << 1);
             block_gain        <= next_gain;
             block_c           <= next_c;
         end
@@ -345,7 +357,8 @@ module str_phase_estimator (
     // Reset opens the turn gate too, because the smoothing state behind it has a synchronous reset.
     assign turn_enable = reset || turn_load || turning || turn_gain || turn_done
                          || step == STEP_SMOOTH || step == STEP_MAGNITUDE;
-    assign tail_enable = sum_valid || busy;
+    // Reset and turn_load open the tail gate too, for the residual turn.
+    assign tail_enable = reset || turn_load || sum_valid || busy;
 
     str_clock_gate u_turn_gate (
         .clk     (clk),
@@ -398,12 +411,16 @@ module str_phase_estimator (
     logic               carry_re;
     logic               carry_im;
     logic signed [15:0] angle;
+    logic signed [15:0] turn;          // t = psi + (phi >>> 8) of the block being turned
+    logic signed [19:0] residual;      // phi, 2^-24 turn per block
     logic [3:0]         iteration;
     logic [13:0]        angle_step;
     logic               forward;
+    logic               rate_changed;
 
-    assign angle_step = cordic_angle(iteration);
-    assign forward    = !angle[15];
+    assign angle_step   = cordic_angle(iteration);
+    assign forward      = !angle[15];
+    assign rate_changed = block_known && next_rate != block_rate;
 
     always_ff @(posedge clk) begin
         if (reset || turn_load) begin
@@ -413,9 +430,11 @@ module str_phase_estimator (
         end
     end
 
+    // A new RATE is taken as the true ratio, so phi is left out of its first turn.
     always_ff @(posedge turn_clock) begin
         if (turn_load) begin
-            angle <= 16'(next_psi);
+            angle <= rate_changed ? 16'(next_psi) : 16'(next_psi) + 16'(residual >>> 8);
+            turn  <= rate_changed ? 16'(next_psi) : 16'(next_psi) + 16'(residual >>> 8);
         end else if (turning && !turn_add) begin
             angle <= forward ? angle - $signed({2'b00, angle_step}) : angle + $signed({2'b00, angle_step});
         end
@@ -443,6 +462,7 @@ module str_phase_estimator (
     logic signed [20:0] error_im;
     logic signed [19:0] smoothed_re;
     logic signed [19:0] smoothed_im;
+    logic [2:0]         state_gain;  // min(k, 4)
 
     assign gained_re   = coarse_re - 22'(fine_re);
     assign gained_im   = coarse_im - 22'(fine_im);
@@ -450,6 +470,7 @@ module str_phase_estimator (
     assign scaled_im   = 20'($signed(sum_im) >>> 2);
     assign smoothed_re = turned_re + 20'(error_re);
     assign smoothed_im = turned_im + 20'(error_im);
+    assign state_gain  = (block_gain > 3'd4) ? 3'd4 : block_gain;
 
     always_ff @(posedge turn_clock) begin
         if (turn_gain) begin
@@ -473,8 +494,8 @@ module str_phase_estimator (
             error_re <= 21'(scaled_re) - 21'(turned_re);
             error_im <= 21'(scaled_im) - 21'(turned_im);
         end else if (step == STEP_SCALE) begin
-            error_re <= error_re >>> block_gain;
-            error_im <= error_im >>> block_gain;
+            error_re <= error_re >>> state_gain;
+            error_im <= error_im >>> state_gain;
         end
     end
 
@@ -531,30 +552,126 @@ module str_phase_estimator (
         end
     end
 
-    // FRACTION
-    // a = fold_offset + t, or fold_offset - t when fold_reflect is set, so F = c - a is one add.
+    // STATE ANGLE
+    // a = fold_offset + t, or fold_offset - t when fold_reflect is set.
     logic [15:0] fold_quarter;
     logic [15:0] fold_half;
     logic [15:0] fold_offset;
     logic        fold_reflect;
-    logic [15:0] centre_offset;  // c - fold_offset
     logic [13:0] arctan;
-    logic [15:0] fraction;       // F
+    logic [15:0] state_angle_next;
+    logic [15:0] state_angle;     // a
+    logic        state_present;   // state nonzero
 
-    assign fold_quarter = swapped ? 16'd16384 : 16'd0;
-    assign fold_half    = negative_re ? 16'd32768 - fold_quarter : fold_quarter;
-    assign fold_offset  = negative_im ? 16'd0 - fold_half : fold_half;
-    assign fold_reflect = swapped ^ negative_re ^ negative_im;
+    assign fold_quarter     = swapped ? 16'd16384 : 16'd0;
+    assign fold_half        = negative_re ? 16'd32768 - fold_quarter : fold_quarter;
+    assign fold_offset      = negative_im ? 16'd0 - fold_half : fold_half;
+    assign fold_reflect     = swapped ^ negative_re ^ negative_im;
+    assign state_angle_next = fold_reflect ? fold_offset - 16'(arctan) : fold_offset + 16'(arctan);
 
     always_ff @(posedge tail_clock) begin
         if (step == STEP_DIVIDE) begin
-            centre_offset <= 16'(block_c) - fold_offset;
+            state_present <= larger != '0;
         end
         if (step == STEP_TABLE) begin
             arctan <= arctan_table({quotient_full, quotient});
         end
-        if (step == STEP_FRACTION) begin
-            fraction <= fold_reflect ? centre_offset + 16'(arctan) : centre_offset - 16'(arctan);
+        if (step == STEP_ANGLE) begin
+            state_angle <= state_angle_next;
+        end
+    end
+
+    // OUTPUT ANGLE
+    // Above k = 4 the angle is smoothed on by 2^-(k-4), following the same turn as the state.
+    logic [23:0]        output_angle;   // o, 8 fraction bits
+    logic               output_known;
+    logic [23:0]        predicted;      // o + (t << 8)
+    logic signed [23:0] output_error;
+    logic [2:0]         output_shift;
+
+    assign output_shift = (block_gain > 3'd4 && output_known) ? block_gain - 3'd4 : 3'd0;
+
+    always_ff @(posedge tail_clock) begin
+        if (step == STEP_SCALE) begin
+            predicted <= output_known ? output_angle + {turn, 8'd0} : {turn, 8'd0};
+        end
+        if (step == STEP_ANGLE) begin
+            output_error <= $signed({state_angle_next, 8'd0} - predicted);
+        end
+    end
+
+    always_ff @(posedge tail_clock) begin
+        if (reset) begin
+            output_angle <= '0;
+            output_known <= 1'b0;
+        end else if (step == STEP_OUTPUT) begin
+            output_angle <= predicted + 24'(output_error >>> output_shift);
+        end else if (step == STEP_RESIDUAL) begin
+            output_known <= block_enable;
+        end
+    end
+
+    // RESIDUAL TURN
+    // The state's angle moves by the applied turn plus its pull towards the sums, and phi
+    // integrates the pull once the state has had 2^k blocks to build up.
+    logic [15:0]        previous_angle;  // a of the previous block
+    logic               previous_known;
+    logic [4:0]         age;             // blocks since the state was cleared, saturating
+    logic signed [15:0] pull;
+    logic signed [22:0] residual_sum;
+    logic               residual_update;
+
+    assign residual_sum    = 23'(residual) + 23'((24'(pull) <<< 8) >>> (state_gain + 3'd2));
+    assign residual_update = state_present && previous_known && age >= (5'd1 << state_gain);
+
+    always_ff @(posedge tail_clock) begin
+        if (step == STEP_OUTPUT) begin
+            pull <= $signed(state_angle - previous_angle - turn);
+        end
+        if (step == STEP_RESIDUAL) begin
+            previous_angle <= state_angle;
+        end
+    end
+
+    always_ff @(posedge tail_clock) begin
+        if (reset) begin
+            residual       <= '0;
+            previous_known <= 1'b0;
+            age            <= '0;
+        end else if (turn_load && rate_changed) begin
+            residual <= '0;
+        end else if (step == STEP_RESIDUAL) begin
+            if (!block_enable) begin
+                residual       <= '0;
+                previous_known <= 1'b0;
+                age            <= '0;
+            end else begin
+                if (residual_update) begin
+                    residual <= saturated(residual_sum);
+                end
+                previous_known <= state_present;
+                age            <= (age == 5'd31) ? age : age + 5'd1;
+            end
+        end
+    end
+
+    // FRACTION
+    // F = c + (phi >>> 9) - o, and rs = r - (phi >>> 8), with phi as it was for this block's turn
+    logic [15:0] centre;
+    logic [15:0] fraction;
+    logic [23:0] symbol_rate;
+    logic [25:0] symbol_rate_triple;
+
+    always_ff @(posedge tail_clock) begin
+        if (step == STEP_DIVIDE) begin
+            centre      <= 16'(block_c) + 16'(residual >>> 9);
+            symbol_rate <= block_rate - 24'(residual >>> 8);
+        end
+        if (step == STEP_DIVIDE + 5'd1) begin
+            symbol_rate_triple <= 26'(symbol_rate) + (26'(symbol_rate) << 1);
+        end
+        if (step == STEP_RESIDUAL) begin
+            fraction <= centre - output_angle[23:8];
         end else if (step >= STEP_MULTIPLY && step < STEP_LAST) begin
             fraction <= fraction >> 2;
         end
@@ -575,16 +692,16 @@ module str_phase_estimator (
     always_comb begin
         case (digit)
             2'd0:    addend = '0;
-            2'd1:    addend = 26'(block_rate);
-            2'd2:    addend = 26'(block_rate) << 1;
-            default: addend = block_rate_triple;
+            2'd1:    addend = 26'(symbol_rate);
+            2'd2:    addend = 26'(symbol_rate) << 1;
+            default: addend = symbol_rate_triple;
         endcase
     end
 
     assign product_sum = 26'(product) + addend;
 
     always_ff @(posedge tail_clock) begin
-        if (step == STEP_FRACTION) begin
+        if (step == STEP_RESIDUAL) begin
             product <= '0;
         end else if (step >= STEP_MULTIPLY && step < STEP_LAST) begin
             product <= product_sum[25:2];
@@ -596,7 +713,7 @@ module str_phase_estimator (
     always_ff @(posedge clk) begin
         if (step == STEP_LAST) begin
             est_pos  <= {product[23:20] - 4'd3, product[19:0]};
-            est_rate <= block_rate;
+            est_rate <= symbol_rate;
         end
     end
 
@@ -624,8 +741,8 @@ module str_phase_estimator (
                     else $error("reciprocal offset does not fit 17 bits");
             end
             if (turn_load) begin
-                assert (!divide_busy && !busy)
-                    else $error("turn started before psi or the previous state was ready");
+                assert (!divide_busy && (!busy || step > STEP_RESIDUAL))
+                    else $error("turn started before psi, the previous state or phi was ready");
             end
             if (sum_valid) begin
                 assert (!busy)
@@ -634,7 +751,7 @@ module str_phase_estimator (
                     else $error("block sums before the block's configuration and turn were ready");
             end
             if (turning) begin
-                assert (angle >= -16'sd16384 && angle <= 16'sd16384)
+                assert (angle >= -16'(CORDIC_REACH) && angle <= 16'(CORDIC_REACH))
                     else $error("CORDIC angle outside the convergence range");
             end
             if (turn_gain) begin

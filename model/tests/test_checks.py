@@ -19,6 +19,38 @@ def test_estimator_bias(rate, gain):
     assert np.abs(residual).max() <= checks.TOLERANCE
 
 
+@pytest.mark.parametrize("offset_ppm, gain", [pytest.param(offset, gain, id=f"{offset:+.0f}ppm-gain{gain}")
+                                              for offset in checks.OFFSETS_PPM for gain in checks.OFFSET_GAINS])
+def test_estimator_bias_off_rate(offset_ppm, gain):
+    bias, residual = checks.estimator_bias(0x400000, gain, offset_ppm)
+    assert np.abs(bias).max() <= checks.TOLERANCE
+    assert np.abs(residual).max() <= checks.TOLERANCE
+
+
+@pytest.mark.parametrize("offset_ppm, gain", [pytest.param(offset, gain, id=f"{offset:+.0f}ppm-gain{gain}")
+                                              for offset in checks.OFFSETS_PPM for gain in checks.OFFSET_GAINS])
+def test_symbol_position_off_rate(offset_ppm, gain):
+    # The matched run holds every symbol at one timing phase, so its spread is a little lower.
+    exact = checks.offset_position_errors(offset_ppm, gain)
+    matched = checks.offset_position_errors(0.0, gain)
+    assert len(exact) > 10000
+    assert abs(exact.mean()) <= checks.TOLERANCE / 4
+    assert np.sqrt(np.mean(exact ** 2)) <= 1.25 * np.sqrt(np.mean(matched ** 2)) + checks.TOLERANCE / 16
+
+
+@pytest.mark.parametrize("gain", (2, 4, 7))
+def test_rate_write_of_true_ratio(gain):
+    # RATE written to the symbols' own ratio once the loop has settled: no block leaves the tolerance
+    errors = checks.rate_write_errors(gain, 0x4001A3)
+    assert np.abs(errors[checks.OFFSET_SETTLED_BLOCK - 1:]).max() <= checks.TOLERANCE
+
+
+def test_rate_offset_run_settled():
+    exact, _ = checks.position_errors("rate_offset", checks.OFFSET_RUN_SETTLED_BLOCK)
+    assert len(exact) > 5000
+    assert np.abs(exact).max() <= checks.TOLERANCE
+
+
 @pytest.mark.parametrize("name", OFFSET_RUNS)
 def test_symbol_position(name):
     exact, _ = checks.position_errors(name)
