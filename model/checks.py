@@ -19,9 +19,15 @@ SETTLED_BLOCK = 300
 # RATE held at 4 while the transmission is off it
 OFFSETS_PPM = (50.0, -50.0, 100.0, -100.0, 400.0, -400.0)
 OFFSET_GAINS = tuple(range(8))
-OFFSET_BLOCKS = 1200
-OFFSET_SETTLED_BLOCK = 600
+OFFSET_SETTLED_SPAN = 600  # blocks compared at the end of each run
 OFFSET_RUN_SETTLED_BLOCK = 250
+RATE_WRITE_BLOCKS = 1200
+RATE_WRITE_BLOCK = 600
+
+
+def offset_blocks(gain):
+    """Run length off RATE: the loop settles in about 2^(k+2) blocks above k = 4."""
+    return {5: 1600, 6: 2400, 7: 4400}.get(gain, 1200)
 
 
 def circular(error, rate):
@@ -55,7 +61,11 @@ def block_errors(rate, gain, timing, offset_ppm=0.0, blocks=BIAS_BLOCKS):
 
 def estimator_bias(rate, gain, offset_ppm=0.0):
     """Mean settled error per timing, against the transmitted timing and against gain 2^0."""
-    blocks, settled = (OFFSET_BLOCKS, OFFSET_SETTLED_BLOCK) if offset_ppm else (BIAS_BLOCKS, SETTLED_BLOCK)
+    if offset_ppm:
+        blocks = offset_blocks(gain)
+        settled = blocks - OFFSET_SETTLED_SPAN
+    else:
+        blocks, settled = BIAS_BLOCKS, SETTLED_BLOCK
     bias = []
     residual = []
     for timing in BIAS_TIMINGS:
@@ -68,11 +78,11 @@ def estimator_bias(rate, gain, offset_ppm=0.0):
 
 def rate_write_errors(gain, written_rate):
     """Errors with the symbols 100 ppm slow, RATE at 4 until block 600 and written_rate from it."""
-    transmission, sums = bias_stimulus(0x400000, BIAS_TIMINGS[0], 100.0, OFFSET_BLOCKS)
-    rates = [0x400000] * OFFSET_SETTLED_BLOCK + [written_rate] * (OFFSET_BLOCKS - OFFSET_SETTLED_BLOCK)
+    transmission, sums = bias_stimulus(0x400000, BIAS_TIMINGS[0], 100.0, RATE_WRITE_BLOCKS)
+    rates = [0x400000] * RATE_WRITE_BLOCK + [written_rate] * (RATE_WRITE_BLOCKS - RATE_WRITE_BLOCK)
     estimator = PhaseEstimator()
     errors = []
-    for n, configuration in enumerate(configurations(OFFSET_BLOCKS, 0x400000, gain, True)):
+    for n, configuration in enumerate(configurations(RATE_WRITE_BLOCKS, 0x400000, gain, True)):
         if n >= APPLY_BLOCK:
             configuration = (rates[n], gain, True)
         position, _, valid = estimator.step(sums[n], *configuration)
@@ -108,7 +118,7 @@ def position_errors(name, first_block=None):
 
 @lru_cache(maxsize=None)
 def offset_simulation(offset_ppm, gain):
-    run = Run(f"offset {offset_ppm:+.0f} ppm gain {gain}", 0x400000, OFFSET_BLOCKS * BLOCK_WORDS, 1.30, 23,
+    run = Run(f"offset {offset_ppm:+.0f} ppm gain {gain}", 0x400000, offset_blocks(gain) * BLOCK_WORDS, 1.30, 23,
               gain=gain, offset_ppm=offset_ppm)
     stimulus = Stimulus(run)
     return stimulus, stimulus.simulate()
@@ -117,7 +127,7 @@ def offset_simulation(offset_ppm, gain):
 def offset_position_errors(offset_ppm, gain):
     """Errors of the emitted symbols from the settled block on, with RATE held at 4."""
     stimulus, result = offset_simulation(offset_ppm, gain)
-    start = BLOCK_WORDS * OFFSET_SETTLED_BLOCK
+    start = BLOCK_WORDS * (offset_blocks(gain) - OFFSET_SETTLED_SPAN)
     emitted = [symbol for symbol in result.emitted if symbol.word >= start]
     _, exact = stimulus.transmission.nearest([symbol.exact for symbol in emitted])
     return exact

@@ -132,8 +132,8 @@ class PhaseEstimator:
                       wrap(turned_imaginary + ((scaled_imaginary - turned_imaginary) >> state_gain), 20))
         phase = arctangent(self.state[1], self.state[0])
 
-        # output angle, smoothed on by 2^-(k-4) along the same turn
-        shift = gain - STATE_GAIN_LIMIT if gain > STATE_GAIN_LIMIT and self.output is not None else 0
+        # output angle, smoothed on by 2^-k along the same turn above k = 4
+        shift = gain if gain > STATE_GAIN_LIMIT and self.output is not None else 0
         predicted = ((self.output or 0) + (turn << 8)) % (1 << 24)
         self.output = (predicted + (wrap((phase << 8) - predicted, 24) >> shift)) % (1 << 24)
 
@@ -144,12 +144,12 @@ class PhaseEstimator:
 
         # residual turn
         # The state's angle moves by the applied turn plus its pull towards the sums, and phi
-        # integrates the pull once the state has had 2^k blocks to build up.
+        # integrates the pull once the state has had 2^min(k, 4) blocks to build up.
         self.age = min(self.age + 1, AGE_LIMIT)
         current = phase if self.state != (0, 0) else None
         if current is not None and self.previous is not None and self.age > 1 << state_gain:
             pull = wrap(current - self.previous - turn, 16)
-            self.residual = saturate(self.residual + ((pull << TURN_FRACTION) >> (state_gain + 2)))
+            self.residual = saturate(self.residual + ((pull << TURN_FRACTION) >> (gain + 2)))
         self.previous = current
         return position, symbol, True
 

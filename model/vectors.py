@@ -40,7 +40,7 @@ RUNS = (
 
     # first skipped or doubled symbol near word 300
     Run("ppm_plus", 0x4001A3, 24000, 0x4001A3 / ONE - 0.12, 14),
-    Run("ppm_minus", 0x3FFE5D, 24000, 0.12, 15),
+    Run("ppm_minus", 0x3FFE5D, 24000, 0.12, 15, gain=5),  # angle smoothed on above GAIN 4
 
     # 16-word gaps, one across a block boundary, and single words, one of them a block's first word;
     # below R = 4 some words carry two symbols, and lone_second adds gaps that drop only the first
@@ -49,8 +49,8 @@ RUNS = (
               (1500, 1), (1777, 1), (4100, 1), (6001, 1), (6400, 1), (8000, 1)),
         lone_second=4, bursts=((4500, 3),)),
 
-    # RATE left at 4 while the symbols come 100 ppm slower, with the angle smoothed on above k = 4
-    Run("rate_offset", 0x400000, 25600, 1.30, 19, gain=6, alphabet="16apsk", offset_ppm=100.0),
+    # RATE left at 4 while the symbols come 100 ppm slower
+    Run("rate_offset", 0x400000, 25600, 1.30, 19, alphabet="16apsk", offset_ppm=100.0),
 )
 
 

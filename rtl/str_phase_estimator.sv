@@ -582,14 +582,14 @@ module str_phase_estimator (
     end
 
     // OUTPUT ANGLE
-    // Above k = 4 the angle is smoothed on by 2^-(k-4), following the same turn as the state.
+    // Above k = 4 the angle is smoothed on by 2^-k, following the same turn as the state.
     logic [23:0]        output_angle;   // o, 8 fraction bits
     logic               output_known;
     logic [23:0]        predicted;      // o + (t << 8)
     logic signed [23:0] output_error;
     logic [2:0]         output_shift;
 
-    assign output_shift = (block_gain > 3'd4 && output_known) ? block_gain - 3'd4 : 3'd0;
+    assign output_shift = (block_gain > 3'd4 && output_known) ? block_gain : 3'd0;
 
     always_ff @(posedge tail_clock) begin
         if (step == STEP_SCALE) begin
@@ -613,7 +613,7 @@ module str_phase_estimator (
 
     // RESIDUAL TURN
     // The state's angle moves by the applied turn plus its pull towards the sums, and phi
-    // integrates the pull once the state has had 2^k blocks to build up.
+    // integrates the pull once the state has had 2^min(k, 4) blocks to build up.
     logic [15:0]        previous_angle;  // a of the previous block
     logic               previous_known;
     logic [4:0]         age;             // blocks since the state was cleared, saturating
@@ -621,7 +621,7 @@ module str_phase_estimator (
     logic signed [22:0] residual_sum;
     logic               residual_update;
 
-    assign residual_sum    = 23'(residual) + 23'((24'(pull) <<< 8) >>> (state_gain + 3'd2));
+    assign residual_sum    = 23'(residual) + 23'((24'(pull) <<< 8) >>> (4'(block_gain) + 4'd2));
     assign residual_update = state_present && previous_known && age >= (5'd1 << state_gain);
 
     always_ff @(posedge tail_clock) begin

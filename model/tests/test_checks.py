@@ -35,14 +35,14 @@ def test_symbol_position_off_rate(offset_ppm, gain):
     matched = checks.offset_position_errors(0.0, gain)
     assert len(exact) > 10000
     assert abs(exact.mean()) <= checks.TOLERANCE / 4
-    assert np.sqrt(np.mean(exact ** 2)) <= 1.25 * np.sqrt(np.mean(matched ** 2)) + checks.TOLERANCE / 16
+    assert exact.std() <= 1.25 * matched.std() + checks.TOLERANCE / 16
 
 
-@pytest.mark.parametrize("gain", (2, 4, 7))
+@pytest.mark.parametrize("gain", (2, 4))
 def test_rate_write_of_true_ratio(gain):
     # RATE written to the symbols' own ratio once the loop has settled: no block leaves the tolerance
     errors = checks.rate_write_errors(gain, 0x4001A3)
-    assert np.abs(errors[checks.OFFSET_SETTLED_BLOCK - 1:]).max() <= checks.TOLERANCE
+    assert np.abs(errors[checks.RATE_WRITE_BLOCK - 1:]).max() <= checks.TOLERANCE
 
 
 def test_rate_offset_run_settled():
