@@ -90,6 +90,16 @@ def saturate(turn):
     return max(-TURN_LIMIT, min(TURN_LIMIT - 1, turn))
 
 
+def integral_shift(gain):
+    """max(k + 2, 6): the pull is 2^-min(k, 4) of the phase error, so this damps at 1 and above."""
+    return max(gain + 2, 6)
+
+
+def complete_blocks(valid):
+    """Blocks all of whose words were received valid."""
+    return [bool(block.all()) for block in np.asarray(valid, dtype=bool).reshape(-1, BLOCK_WORDS)]
+
+
 class PhaseEstimator:
 
     def __init__(self):
@@ -103,8 +113,10 @@ class PhaseEstimator:
         self.previous = None  # state angle of the previous block
         self.age = 0  # blocks since the state was cleared, saturating
 
-    def step(self, sums, rate, gain, enable):
-        """Packet (pos, rate, valid) of one block from its correlator sums."""
+    def step(self, sums, rate, gain, enable, complete=True):
+        """Packet (pos, rate, valid) of one block from its correlator sums.
+
+        complete is false when a word of the block was received with tvalid low."""
         if not enable:
             self.clear()
             return 0, rate, False
@@ -132,10 +144,15 @@ class PhaseEstimator:
                       wrap(turned_imaginary + ((scaled_imaginary - turned_imaginary) >> state_gain), 20))
         phase = arctangent(self.state[1], self.state[0])
 
-        # output angle, smoothed on by 2^-k along the same turn above k = 4
-        shift = gain if gain > STATE_GAIN_LIMIT and self.output is not None else 0
+        # output angle, smoothed on by 2^-k along the same turn above k = 4; a block with a gap
+        # only turns it
+        smoothing = gain > STATE_GAIN_LIMIT and self.output is not None
         predicted = ((self.output or 0) + (turn << 8)) % (1 << 24)
-        self.output = (predicted + (wrap((phase << 8) - predicted, 24) >> shift)) % (1 << 24)
+        if smoothing and not complete:
+            self.output = predicted
+        else:
+            shift = gain if smoothing else 0
+            self.output = (predicted + (wrap((phase << 8) - predicted, 24) >> shift)) % (1 << 24)
 
         # timing
         fraction = (centre + (self.residual >> (TURN_FRACTION + 1)) - (self.output >> 8)) % 65536
@@ -144,12 +161,13 @@ class PhaseEstimator:
 
         # residual turn
         # The state's angle moves by the applied turn plus its pull towards the sums, and phi
-        # integrates the pull once the state has had 2^min(k, 4) blocks to build up.
+        # integrates the pull once the state has had 2^min(k, 4) blocks to build up. A block with
+        # a gap is left out, since a state that decays in a long gap follows its rounding.
         self.age = min(self.age + 1, AGE_LIMIT)
         current = phase if self.state != (0, 0) else None
-        if current is not None and self.previous is not None and self.age > 1 << state_gain:
+        if current is not None and self.previous is not None and self.age > 1 << state_gain and complete:
             pull = wrap(current - self.previous - turn, 16)
-            self.residual = saturate(self.residual + ((pull << TURN_FRACTION) >> (gain + 2)))
+            self.residual = saturate(self.residual + ((pull << TURN_FRACTION) >> integral_shift(gain)))
         self.previous = current
         return position, symbol, True
 
@@ -158,4 +176,5 @@ def estimate(samples_i, samples_q, valid, configurations):
     """One packet per block, block n using configurations[n] = (rate, gain, enable)."""
     estimator = PhaseEstimator()
     sums = correlate(samples_i, samples_q, valid)
-    return [estimator.step(block, *configuration) for block, configuration in zip(sums, configurations)]
+    return [estimator.step(block, *configuration, complete)
+            for block, configuration, complete in zip(sums, configurations, complete_blocks(valid))]

@@ -161,6 +161,7 @@ module sorrento_str #(
         .reset      (func_reset),
         .scan_en    (scan_en),
         .word_first (word_first),
+        .word_valid (word_valid),
         .cfg_rate   (cfg_rate),
         .cfg_gain   (cfg_gain),
         .cfg_enable (cfg_enable),

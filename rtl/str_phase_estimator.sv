@@ -4,6 +4,7 @@ module str_phase_estimator (
     input  logic        reset,
     input  logic        scan_en,
     input  logic        word_first,
+    input  logic        word_valid,
     input  logic [23:0] cfg_rate,
     input  logic [2:0]  cfg_gain,
     input  logic        cfg_enable,
@@ -319,6 +320,20 @@ module str_phase_estimator (
 
     // BLOCK TIMING
     logic [5:0] block_count;  // cycles since word_first
+    logic       gap_running;  // a word of the block at the input was invalid
+    logic       block_gap;    // the same for the block being estimated
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            gap_running <= 1'b0;
+            block_gap   <= 1'b0;
+        end else if (word_first) begin
+            gap_running <= !word_valid;
+            block_gap   <= gap_running;
+        end else if (!word_valid) begin
+            gap_running <= 1'b1;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -582,14 +597,17 @@ module str_phase_estimator (
     end
 
     // OUTPUT ANGLE
-    // Above k = 4 the angle is smoothed on by 2^-k, following the same turn as the state.
+    // Above k = 4 the angle is smoothed on by 2^-k, following the same turn as the state. A block
+    // with a gap only turns it.
     logic [23:0]        output_angle;   // o, 8 fraction bits
     logic               output_known;
     logic [23:0]        predicted;      // o + (t << 8)
     logic signed [23:0] output_error;
+    logic               output_smoothing;
     logic [2:0]         output_shift;
 
-    assign output_shift = (block_gain > 3'd4 && output_known) ? block_gain : 3'd0;
+    assign output_smoothing = block_gain > 3'd4 && output_known;
+    assign output_shift     = output_smoothing ? block_gain : 3'd0;
 
     always_ff @(posedge tail_clock) begin
         if (step == STEP_SCALE) begin
@@ -605,7 +623,8 @@ module str_phase_estimator (
             output_angle <= '0;
             output_known <= 1'b0;
         end else if (step == STEP_OUTPUT) begin
-            output_angle <= predicted + 24'(output_error >>> output_shift);
+            output_angle <= (output_smoothing && block_gap) ? predicted
+                                                            : predicted + 24'(output_error >>> output_shift);
         end else if (step == STEP_RESIDUAL) begin
             output_known <= block_enable;
         end
@@ -613,16 +632,19 @@ module str_phase_estimator (
 
     // RESIDUAL TURN
     // The state's angle moves by the applied turn plus its pull towards the sums, and phi
-    // integrates the pull once the state has had 2^min(k, 4) blocks to build up.
+    // integrates the pull once the state has had 2^min(k, 4) blocks to build up. A block with a
+    // gap is left out, since a state that decays in a long gap follows its rounding.
     logic [15:0]        previous_angle;  // a of the previous block
     logic               previous_known;
     logic [4:0]         age;             // blocks since the state was cleared, saturating
     logic signed [15:0] pull;
     logic signed [22:0] residual_sum;
     logic               residual_update;
+    logic [3:0]         integral_shift;  // max(k + 2, 6)
 
-    assign residual_sum    = 23'(residual) + 23'((24'(pull) <<< 8) >>> (4'(block_gain) + 4'd2));
-    assign residual_update = state_present && previous_known && age >= (5'd1 << state_gain);
+    assign integral_shift  = (block_gain < 3'd4) ? 4'd6 : 4'(block_gain) + 4'd2;
+    assign residual_sum    = 23'(residual) + 23'((24'(pull) <<< 8) >>> integral_shift);
+    assign residual_update = state_present && previous_known && !block_gap && age >= (5'd1 << state_gain);
 
     always_ff @(posedge tail_clock) begin
         if (step == STEP_OUTPUT) begin
