@@ -329,3 +329,105 @@ and found no serious or medium fault. The three minor findings were fixed:
      - The strap cells are RVT while the tie repair works on the LVT tie cells, and the wrapper
        says so. The base and metal stages run no tie repair.
      - strap check on the synthesized netlists and the base's layout (check-straps)
+
+Residual turn and the slip crossing
+-----------------------------------
+
+Two faults of the released RTL were found after release 1.4's plan. With ``RATE`` at 4 and the
+symbols 50 ppm slow, the smoothed estimate lagged 0.18 sample at k = 4 (the turn by psi removes
+only the turn that ``RATE`` predicts), and a SLIPS read across a reset could show a mix of old and
+cleared Gray bits. The fix was planned and reviewed twice before RTL, with the requirements and
+the plan. The first plan measured the turn of the raw block sums from block to block and smoothed
+it twice. Its review (E-1 to E-4) showed that it cannot serve a signal below about 15 dB, so the
+second plan replaced it by a loop on a second state smoothed at min(k, 4). That plan synthesized to
+50,212 cells and placed at 58.5% against the 51 to 57% of the floorplan check, so the final plan
+smooths the one state at min(k, 4) and its angle on at 2^-k (Phase estimator, step 8). The second
+review (E-6 to E-11) read the second plan, and its cases were worked again on the final one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E-1
+     - serious
+     - Raw-sum scheme: the block-to-block turn wrapped around 0 rather than around psi, and its
+       noise reached phi unfiltered. QPSK at 12 dB and R = 3.985 settled phi 542 LSB off, 0.59
+       sample at k = 7; at 9 dB and R = 4 the error was 0.57 sample rms at k = 7.
+     - Loop on a second state smoothed at min(k, 4): the pull is measured against the state's
+       own prediction and integrated with shift kl + 2.
+     - model checks off rate for every gain; low-SNR cases in run record estimator-1
+   * - E-2
+     - serious
+     - Raw-sum scheme: a gap of 56 to 124 words left a block sum whose angle is not the block's,
+       which moved phi by 126 ppm and the estimate by up to 2 samples at k = 7.
+     - The loop state smooths the sums before their angle is taken, so one short block moves it
+       as it moves the state.
+     - bench run gaps; model check of the gaps run
+   * - E-3
+     - minor
+     - A ``RATE`` write left phi holding the residual against the old rate, so a write of the true
+       ratio was corrected twice (0.29 sample for 161 blocks at k = 4).
+     - phi is cleared on the first block of a new ``RATE``.
+     - model check of a write of the true ratio at k = 2, 4 and 7, seen failing at k = 4 and 7
+       without the clear
+   * - E-4
+     - minor
+     - Noise-only input walked phi to its limit, and a carrier after it took 276 blocks at k = 4
+       to settle.
+     - The loop's integral gain is a quarter of its pull, so noise moves phi slowly. The settling
+       after noise is listed with the loop's figures in the run record.
+     - run record estimator-1
+   * - E-5
+     - minor
+     - The Resets section said that every clk_smp register returns to its reset value, while the
+       slip count's Gray register keeps the old count through a reset.
+     - The exception is stated in Resets.
+     - tests/slips (SLIPS read across 1,500 resets with unequal bit delays)
+   * - E-6
+     - serious
+     - At GAIN 5 to 7 and low SNR the noise of phi, summed by the 2^-k smoothing, spoiled the
+       estimate with ``RATE`` matched: QPSK at 9 dB and GAIN 7 gave 0.042 sample rms against
+       0.011 without the loop.
+     - Above GAIN 4 the integral shift is k + 2 and the angle is smoothed with 2^-k, so that the
+       loop's noise stays below the smoothing's: 0.012 at 9 dB, but 0.041 at 3 dB against 0.015
+       without the loop. Settling takes 2,900 blocks at GAIN 7 and 400 ppm (Phase estimator).
+     - model figures in run record estimator-1
+   * - E-7
+     - serious
+     - At GAIN 0 and 1 the integral shifts 2 and 3 left phi noisy, and a rise to GAIN 7 carried
+       it along: 1.5 samples at -400 ppm after the change.
+     - The integral shift is at least 6. After a rise from 0 to 7 the error is 0.070 at most, and
+       246 blocks lie above the tolerance while the new smoothing settles.
+     - run record estimator-1 (listed, not in the model checks)
+   * - E-8
+     - serious
+     - In a long gap the state decays towards zero and its angle follows the rounding, which the
+       loop took for a turn: after 200 invalid blocks at 400 ppm the error reached 0.16 sample at
+       GAIN 4 and 0.33 at GAIN 7.
+     - A block with an invalid word is left out of step 8 and, above GAIN 4, out of the angle
+       smoothing: 0.061 at GAIN 4 and 0.075 at GAIN 7, 304 blocks just above the tolerance.
+     - bench run gaps; run record estimator-1
+   * - E-9
+     - minor
+     - The pull-in figures given for a loop on a state smoothed at k were wrong (at k = 4 the
+       model pulls in 480 ppm).
+     - The plan gives the measured case instead: at k = 7 it did not pull in 100 ppm in 3,000
+       blocks.
+     - run record estimator-1
+   * - E-10
+     - minor
+     - ``RATE`` at the end of the accepted range with the symbols 400 ppm beyond it turns the line
+       0.267 per block, past the quarter turn that the range is built on.
+     - Accepted rate range states that the bound holds for ``RATE`` and gives the loss at 400 ppm
+       beyond it (1.0 dB).
+     - document
+   * - E-11
+     - minor
+     - The accumulator section used R and h = r >> 1, while the model uses the packet's rs.
+     - The section says that R is rs and h = rs >> 1.
+     - model accumulator; bench runs

@@ -9,6 +9,12 @@ layout of release 1.1 with its views and their read-back, and views-1 is the fir
 the layout of signoff-1. Figures that rest on the
 SRAM's typical-only model are marked as estimates.
 
+Each slice's ``RATE`` is written with its carrier's nominal samples per symbol. The channelizer's
+clock is not locked to the symbol clock, and the estimator follows the true ratio within 400 ppm
+of ``RATE``, settling in the times that the Sorrento-STR specification gives for each ``GAIN``
+(Phase estimator). The layouts named below were built before this and lag when the ratio is off
+``RATE``.
+
 Hand-off views
 --------------
 
@@ -265,8 +271,8 @@ Resets
      - ignored while test_mode is high
 
 Both functional resets pass through a two-flop synchronizer in each slice, so the order of
-release does not matter. A configuration written before or during either reset is applied at
-block 1. Because each slice synchronizes its own reset, four slices released together may take
+release does not matter. A configuration written before or during ``rst_smp_n`` or a BIST run
+is applied at block 1, while ``presetn`` returns the configuration to its reset values. Because each slice synchronizes its own reset, four slices released together may take
 their first word one clk_smp cycle apart, and word numbering belongs to each slice.
 
 Test access
@@ -296,7 +302,8 @@ tdo, with tck, tms and trst_n shared. Each tdo changes on the falling edge of tc
 all times (low outside the Shift states), so slices must not share a tdo wire. Each slice adds a
 4-bit instruction register (Capture-IR loads 0001) and a 1-bit bypass register. BIST runs in every
 slice whose instruction is BIST_RUN at Update-IR, and each reports its own status through
-BIST_STATUS. A run takes about 646 clk_smp cycles.
+BIST_STATUS. The length of a run and the need for pclk during it are given in the Sorrento-STR
+interface (Starting BIST).
 
 The IDCODE of every slice is 0x15352001 in release 1.1 and 0x25352001 in revision B (release
 1.2), with the version field giving the revision, part number 0x5352 and manufacturer field

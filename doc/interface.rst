@@ -92,14 +92,15 @@ word taken after reset is the one presented at the third rising edge of ``clk_sm
 ``rst_smp_n`` rises. Words presented earlier are dropped, because no port accepts a transfer while
 the logic behind it is in reset. Data in a word with ``s_axis_tvalid`` low may take any value.
 
-Symbols leave in order, with the fixed latency of the read distance (112 cycles) plus the
-pipeline. A beat carries zero, one or two symbols, and a lone symbol is always symbol 0. Bits of
+Symbols leave in order. A symbol placed in word w leaves in the beat registered at the 126th
+rising clk_smp edge after the edge that takes word w, at every tap count. A beat carries zero, one or two symbols, and a lone symbol is always symbol 0. Bits of
 an absent symbol are zero. A symbol whose interpolator taps cover a word received with
 ``s_axis_tvalid`` low is dropped.
 
 No symbols leave until a configuration with ``ENABLE`` set has been applied. A configuration is
-applied at a block boundary (every 64 words), and after either reset the first block that can use
-a configuration written before or during that reset is block 1.
+applied at a block boundary (every 64 words). After ``rst_smp_n`` or a BIST run, the first block
+that can use a configuration written before or during it is block 1 (for a BIST run, with
+``pclk`` running as Starting BIST requires).
 
 APB registers
 -------------
@@ -136,7 +137,8 @@ waits until the internal reset has ended and then completes normally.
      - ``GAIN``
      - RW
      - 0x4
-     - bits 2:0 smoothing shift k, gain 2^-k
+     - bits 2:0 smoothing shift k: the block sums are smoothed with gain 2^-min(k, 4) and, above
+       4, their angle with 2^-(k-4)
    * - 0x010
      - ``STATUS``
      - RO
@@ -146,7 +148,7 @@ waits until the internal reset has ended and then completes normally.
      - ``SLIPS``
      - RO
      - 0x0
-     - bits 15:0 slip count since the last sample-domain reset, wrapping
+     - bits 15:0 slip count since the last sample-domain reset or BIST run, wrapping
 
 Unused bits read as zero and ignore writes.
 
@@ -157,10 +159,17 @@ Unused bits read as zero and ignore writes.
   high. So does any access to an offset not in the table, a misaligned one included, and a read
   there returns zero.
 - ``CONFIG_PENDING`` is high from a write that changes ``CTRL``, ``RATE`` or ``GAIN`` until the
-  sample domain has captured the new set. It is also high after either reset until the whole set
-  has been captured again. ``SMP_RESET`` is high while the sample domain is in reset or running
+  sample domain has captured the new set. It is also high after either reset, and while BIST runs
+  and after it, until the whole set has been captured again. ``SMP_RESET`` is high while the sample domain is in reset or running
   BIST, seen through a synchronizer. ``LOCKED`` and ``SLIPS`` are seen through synchronizers and
   lag the sample domain by up to four ``pclk`` cycles.
+- ``LOCKED`` shows that the last four loads each moved the position by less than half a sample.
+  It does not show that a signal is present, and zero input or noise without a carrier can hold
+  it high.
+- At R = 4 a slip leaves two symbols or none in the block's first word. At other rates a counted
+  load can leave one, with no symbol dropped or doubled, so ``SLIPS`` counts loads outside
+  0 <= P < R, not lost or doubled symbols. ``SLIPS`` reads 0 from the start of a reset or BIST
+  run until about 31 ``clk_smp`` cycles after it, while the cleared count crosses.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -187,7 +196,8 @@ Requests that meet
        after the capture.
    * - BIST start during traffic
      - BIST runs; the data path is held in reset and symbols stop; when BIST ends, words are
-       numbered from 0 again and the configuration is applied at block 1
+       numbered from 0 again and the configuration is applied at block 1, provided ``pclk``
+       runs through the run (Starting BIST)
    * - BIST start during ``rst_smp_n``
      - no run; the request is taken as edge history, and a later ``BIST_RUN`` starts BIST
    * - ``BIST_RUN`` while BIST is running
@@ -198,7 +208,7 @@ JTAG TAP
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Test-Logic-Reset selects IDCODE.
 Capture-IR loads 0001. ``tdo`` changes on the falling edge of ``tck`` and is low outside the
-Shift states.
+Shift states. ``trst_n`` drives ``tdo`` low at once.
 
 .. list-table::
    :header-rows: 1
@@ -244,8 +254,13 @@ Every Capture-IR lowers the BIST request, and Update-IR raises it when the new i
 BIST_RUN. Loading BIST_RUN therefore always gives a fresh rising edge, which the sample domain
 takes as a start, even if BIST_RUN was the previous instruction. The request stays low for at least
 the five ``tck`` cycles between Capture-IR and Update-IR. A TAP reset, by ``trst_n`` or by
-Test-Logic-Reset reached with TMS, lowers the request, and a falling request does nothing. A full
-run takes about 646 ``clk_smp`` cycles from the request (0.59 us), which is 30 ``tck`` periods.
+Test-Logic-Reset reached with TMS, lowers the request, and a falling request does nothing.
+
+The last word before the run is taken at the third rising ``clk_smp`` edge after the request
+rises, and word 0 after it at the 647th (one edge later when the request meets an edge). A run
+therefore takes about 0.59 us, or 30 ``tck`` periods. ``pclk`` must run through a BIST run unless
+``presetn`` is held low from before the run until after it, because the APB side sends the
+configuration again only when it sees the run end through its synchronizer.
 
 ``trst_n`` resets the TAP with ``tck`` parked, and the first rising edge of ``tck`` after
 ``trst_n`` rises is already a TAP transition, so TMS 0, 1, 0, 0 reaches Shift-DR with IDCODE.

@@ -48,6 +48,10 @@ Sample and symbol formats
 - Positions are signed fixed point with 4 integer and 20 fraction bits (4.20), in samples.
 - The rate ratio R is unsigned 4.20 (``RATE`` register), in samples per symbol.
 - Angles are 16-bit fractions of a turn (2^-16 turn per LSB).
+- Signals are expected near 300 LSB peak, set by the channelizer's gain. Below that, the floors of
+  the squarer and of the smoothing add timing error. In the model (16APSK, ``GAIN`` 4, R = 4) the
+  mean symbol position error is -0.005 sample at 300 LSB peak, -0.024 at 100 LSB and -0.15 at
+  50 LSB, against the tolerance of 1/16 sample (run record estimator-1).
 
 Estimator path
 --------------
@@ -117,37 +121,109 @@ the turn of the symbol line over one block (256 d, in 2^-16 turn) and c is the t
 block (127.5 d, in 2^-16 turn). A serial divider computes q in at most 30 cycles, well inside the
 block in which the new rate is applied.
 
-For each block:
+Besides the smoothing state (sr, si), the estimator keeps an output angle o (24-bit, the angle in
+2^-16 turn with 8 fraction bits), the residual turn phi (20-bit signed, in 2^-24 turn per block),
+the state's angle from the previous block and a count of blocks since the state was cleared. All
+are cleared by reset and by a block whose ``ENABLE`` is low, and phi is also cleared when a
+block's ``RATE`` differs from the previous block's. The state is smoothed with ks = min(k, 4),
+where k is ``GAIN``. For each block:
 
 1. Scale: xr = X_re >>> 2, xi = X_im >>> 2 (20-bit signed, since the magnitude of X is below 64 x 18,432).
-   A coarser scale would let the floors of steps 2 and 3 build up a bias of about 2^k LSB in the
-   smoothed vector, which reaches 0.07 sample at k = 6 for a signal of 300 LSB peaks.
-2. Turn the state (sr, si), 20-bit signed, by psi with 14 CORDIC iterations. The working values
-   are 22-bit signed, starting at x = sr, y = si, z = psi. For i = 0 to 13, with
+   A coarser scale would let the floors of steps 2 and 3 build up a bias of about 2^ks LSB in the
+   smoothed vector, which grows into a timing bias for weak signals.
+2. Turn the state (sr, si), 20-bit signed, by t = psi + (phi >>> 8) with 14 CORDIC iterations. The
+   working values are 22-bit signed, starting at x = sr, y = si, z = t. For i = 0 to 13, with
    A = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1): if z >= 0 then
    x, y, z = x - (y >>> i), y + (x >>> i), z - A_i, else x, y, z = x + (y >>> i), y - (x >>> i),
    z + A_i. Then remove the CORDIC gain with
    g(v) = (v >>> 1) + (v >>> 3) - (v >>> 6) - (v >>> 9) - (v >>> 13) - (v >>> 15), giving
    sr' = g(x) and si' = g(y), truncated to 20 bits.
-3. Smooth with the gain shift k (``GAIN``, 0 to 7): sr = sr' + ((xr - sr') >>> k) and
-   si = si' + ((xi - si') >>> k). If the block's configuration has ``ENABLE`` low, the state is
-   cleared to zero instead and the block's packet is marked invalid.
+3. Smooth: sr = sr' + ((xr - sr') >>> ks) and si = si' + ((xi - si') >>> ks). If the block's
+   configuration has ``ENABLE`` low, the state is cleared to zero instead and the block's packet
+   is marked invalid.
 4. Table arctangent a = atan2(si, sr) in 2^-16 turn. With ax = abs(sr) and ay = abs(si), let big and
    small be the larger and smaller of the two (swapped when ay > ax). q7 = 0 if big is 0, else
    floor(128 small / big), which is 0 to 128. t = T[q7] with
    T[j] = round(2^16 atan(j/128) / (2 pi)), so T[128] = 8192. Then t = 16384 - t if swapped,
    t = 32768 - t if sr < 0, t = 65536 - t if si < 0, and a = t mod 65536.
-5. Timing fraction F = (c - a) mod 65536, the first symbol's position in the block as a fraction
-   of a symbol. The line drifts against the fixed quarter-rate reference through the block, so the
-   phase of the block sum belongs to its middle: c moves it to the block's first sample.
-6. Position pos = ((F r) >> 16) - 3 x 2^20, a 4.20 value from -3 to just over 1. The 3 samples are
-   the prefilter delay.
-7. The packet for block n is (pos, r, valid). valid is the block's ``ENABLE``, and the position
+   Output angle: with p = (o + (t << 8)) mod 2^24 and e = wrap24((a << 8) - p),
+   o = (p + (e >>> s)) mod 2^24, where s = k above k = 4 and 0 otherwise or on the first block
+   after a clear (so o = a << 8 there). Above k = 4, a block with a gap (a word received with
+   ``s_axis_tvalid`` low) leaves o = p.
+5. Timing fraction F = (c + (phi >>> 9) - (o >> 8)) mod 65536, the first symbol's position in the block
+   as a fraction of a symbol. The line drifts against the fixed quarter-rate reference through the
+   block, so the phase of the block sum belongs to its middle: the half-block turn c + (phi >>> 9)
+   moves it to the block's first sample.
+6. Symbol length rs = r - (phi >>> 8) and position pos = ((F rs) >> 16) - 3 x 2^20, a 4.20 value
+   from -3 to just over 1. The 3 samples are the prefilter delay.
+7. The packet for block n is (pos, rs, valid). valid is the block's ``ENABLE``, and the position
    of an invalid packet is never used.
+8. Residual turn. If the state is nonzero, the previous block's a is known, the block has no gap
+   and more than 2^ks blocks have passed since the state was cleared (counting this one), the
+   pull m = wrap16(a - a_prev - t) is added as phi = sat(phi + ((m << 8) >>> max(k + 2, 6))),
+   where sat limits to -2^19 and 2^19 - 1.
 
-The smoothing state sees a block-sum vector that turns by psi every block when R is not 4. Step 2
-turns the state by the same angle before the new sum is added, so the smoothed vector does not lag.
-The model measures the residual error against the unsmoothed estimate (see Model checks).
+The block sums turn by the true angle psi + rho every block, where rho = 256 (1/R_true - 1/R) turn
+and R_true is the ratio of the channelizer's sample clock to the symbol clock. The two clocks are
+not locked, so ``RATE`` can only be nominal and rho is not known. A smoother turned by psi alone
+lags rho (2^k - 1) turns, which at 100 ppm and k = 4 is a third of a sample. Steps 2 and 8 form a
+second-order loop. The smoothing is its proportional path and phi its integral path, so the lag
+settles to zero for any rho inside the range of phi. Steps 4 to 6 use the same turn.
+
+- The vector smoothing stops at ks = 4. A loop on a state smoothed at k = 7 did not pull in
+  100 ppm within 3,000 blocks in the model, because the state turns through most of a cycle within
+  its own time constant. Above k = 4 the angle is smoothed on with 2^-k instead, along the same
+  turn, so the estimate still averages about 2^k blocks. This costs one 24-bit register and two
+  adds, where a second vector state for the loop costs about 3,100 cells (run record
+  estimator-1).
+- The pull m is the state's own step towards the sums, about 2^-ks of the phase error, so the
+  integral shift k + 2 gives a damping of about 1 at k = 4 and more above it. Above k = 4 the
+  slower integral keeps the noise of phi, which the angle smoothing would add up over 2^k blocks,
+  at the level of a fixed turn. Below k = 4 the shift stays at 6, so that a state that follows
+  each block closely does not make phi noisy, which a later rise of ``GAIN`` would carry along.
+  The loop starts 2^ks blocks after a clear, once the state has built up, so that the first
+  noisy angles do not kick phi.
+- Blocks with a gap are left out of step 8, and above k = 4 out of the angle smoothing. In a long
+  gap the state decays towards zero and its angle follows the rounding, which would otherwise be
+  taken for a turn.
+- phi >>> 8 is in 2^-16 turn per block. At R = 4, rho = -64 x offset turn, so phi saturates at
+  2048 x 2^-16 turn, or 488 ppm. We state the range as +-400 ppm of ``RATE``, which covers the
+  +-100 ppm of the unlocked clocks with margin. The error is within the tolerance after about
+  these numbers of blocks from ``ENABLE`` (model, QPSK near 300 LSB peak):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - offset
+       - k = 4
+       - k = 5
+       - k = 6
+       - k = 7
+     * - 100 ppm
+       - 140
+       - 400
+       - 940
+       - 2,220
+     * - 400 ppm
+       - 210
+       - 560
+       - 1,270
+       - 2,910
+
+  Settling is slower at low SNR. At 3 dB and k = 7 the mean error is still 0.066 sample after
+  4,400 blocks at 400 ppm, and with ``RATE`` matched the loop raises the spread from 0.015 to
+  0.041 sample (run record estimator-1).
+
+- Step 6 follows from R_true - R = -R^2 (rho / 256) with R^2 taken as 16, which is within 0.8% over
+  the accepted range. The packet's rate is therefore the measured symbol length, and the
+  accumulator steps at the true symbol rate inside the block as well.
+- A ``RATE`` write is taken as the true ratio, so phi restarts from zero on the first block of the
+  new rate.
+- The CORDIC angle t is at most 15,788 + 2,048 = 17,836 in size, inside the 18,181 that the 14
+  angles reach. The pull m is 16-bit and the sum before saturation fits 23 bits.
+
+The model measures the residual error against the unsmoothed estimate and the settled error with
+the transmission off ``RATE`` (see Model checks).
 
 The packet of block n must reach the accumulator before the accumulator takes word 64n. That gives
 the estimator a budget of 48 cycles from the block's last word at the input register (see Buffer
@@ -182,7 +258,9 @@ lost. The block therefore accepts only rates whose turn per block is at most a q
      - -0.239
 
 A quarter turn costs at most 1 dB of line amplitude (sinc(0.24) = 0.91). The range is 3,750 ppm
-each way, which covers the free-running channelizer clock with a wide margin. A write of
+each way, which covers the free-running channelizer clock with a wide margin. The bound holds for
+``RATE``. The true ratio may lie up to 400 ppm beyond it (Phase estimator), where the turn reaches
+0.267 per block and the line loses 1.0 dB (sinc 0.887). A write of
 ``RATE`` outside it is refused (see the interface specification).
 
 Timing accumulator
@@ -199,14 +277,15 @@ When the word is the first word of block n, the packet of block n is used:
 
 - If the packet is invalid, the accumulator goes inactive: it places no symbol and p becomes 0.
 - Otherwise the candidates pos and pos + R are formed, and the one nearest the running position
-  p is loaded. Exactly: with h = r >> 1, take pos + R if p - pos > h, and pos otherwise. An
-  inactive accumulator has p = 0.
+  p is loaded. Here and below, R is the packet's symbol length rs (Phase estimator, step 6).
+  Exactly: with h = rs >> 1, take pos + R if p - pos > h, and pos otherwise. An inactive
+  accumulator has p = 0.
 
 A third candidate, pos - R, would be nearest only if pos - p > h. That never happens, so it is
 not formed:
 
-- pos is at most 1.015 samples (step 6 at the highest rate) and h is at least 1.992 samples, so
-  pos - h stays below -0.97.
+- pos is at most 1.017 samples (step 6 at the highest rate with phi at its limit) and h is at
+  least 1.991 samples, so pos - h stays below -0.97.
 - p is never negative. Every position P that is stepped is at least -h, because a load of pos
   needs p - pos <= h, pos + R is above 0.98 and any other P is an earlier p. The next position
   P + m R - 4 (see Placement) is therefore at least 0. For m = 0 and m = 1 this follows from
@@ -214,8 +293,9 @@ not formed:
 
 An assertion in the accumulator fires if a load finds pos - p > h.
 
-At a slip the first word of the block carries two symbols (the extra one lies in the words
-before) or none. Slips are decided against the accumulator's own position, never against the
+At R = 4 a slip leaves two symbols or none in the block's first word (the extra one lies in the
+words before). At other rates a counted load can leave one, with no symbol dropped or doubled, so
+the slip counter counts loads outside 0 <= P < R, not lost or doubled symbols. Slips are decided against the accumulator's own position, never against the
 estimate alone, because the accumulator may already have crossed the symbol boundary that the
 estimate now shows. The read pointer never jumps.
 
@@ -373,7 +453,10 @@ A reset of one domain alone does the following.
 
 rst_smp_n
    Every clk_smp register returns to its reset value. Word numbering restarts, so the first word
-   taken after reset is word 0, and symbols in flight are lost. BIST done and fail flags are
+   taken after reset is word 0, and symbols in flight are lost. ``m_axis`` still registers beats
+   at the first two rising clk_smp edges after rst_smp_n falls, and is zero from the third. The
+   slip count's Gray register is the exception: it keeps the old count through the reset and is
+   cleared 16 cycles after it (see Crossings). BIST done and fail flags are
    cleared. The request level from the TAP is taken as the new edge history, so a request made
    before or during the reset does not start BIST. The clk_smp side of the configuration crossing
    returns to idle with ``ENABLE`` low, and the APB side, which sees the reset state through a
@@ -438,7 +521,11 @@ Crossings
    * - clk_smp
      - pclk
      - slip count
-     - Gray code, one synchronizer per bit; the count changes at most once per block
+     - Gray code, one synchronizer per bit, the count changing at most once per block. A reset or
+       BIST run raises a slip reset flag, through its own synchronizer, that makes ``SLIPS`` read
+       0. The Gray bits are cleared 16 clk_smp cycles after the reset ends and the flag falls 16
+       cycles later, so the flag leads and trails the many-bit change by 14.5 ns, more than a
+       pclk period and the 909 ps path bound.
    * - tck
      - clk_smp
      - BIST request
@@ -505,6 +592,14 @@ The model runs these checks on its own output, and they must pass before vectors
 
 - The estimator's bias against the transmitted timing, at R = 4.0, the two ends of the range and
   +-100 ppm, for each gain.
+- With ``RATE`` at 4 and the transmission at 4 (1 +- 50 ppm), 4 (1 +- 100 ppm) and
+  4 (1 +- 400 ppm), for every gain from 0 to 7: the settled bias of the estimator and the mean and
+  spread of the emitted symbols' positions against the same signal at exactly 4, over the last
+  600 blocks of runs of 1,200 blocks (1,600 at k = 5, 2,400 at k = 6 and 4,400 at k = 7).
+- A write of the symbols' own ratio to ``RATE`` after the loop has settled moves no block out of
+  the tolerance (k = 2 and 4).
+- The rate_offset run (``RATE`` at 4, 16APSK 100 ppm slow): every emitted symbol within the
+  tolerance from block 250.
 - The position of every emitted symbol against the transmitted symbol instant at R other than 4.
 - The symbol count against the transmitted count over runs with several slips each way.
 
