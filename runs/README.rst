@@ -538,6 +538,36 @@ Runs
      -
      -
      - release notes (continuous integration)
+   * - slips-1 (make -C tests/slips test)
+     - 26099ed, and 25fbca1's str_apb_regs.sv
+     - SLIPS crossing simulation, 3 of 3 runs pass; 3 of 3 fail on the previous file
+     -
+     -
+     -
+     -
+     -
+     -
+     - slips-1
+   * - estimator-1, plan 2 (make place check-floorplan, second vector state)
+     - not committed
+     - placement, floorplan check fails on utilization
+     -
+     -
+     -
+     -
+     -
+     - 50,212 cells synthesized, 58.5% placed
+     - estimator-1
+   * - estimator-1 (model checks, signoff run --only lock,design,bench,coverage,mutants, make synth)
+     - 1f87743; placement at 011f642
+     - function; 160 model checks, bench 17 of 17, coverage, mutants 26 of 30 and 16 of 20; placement 55.7%, floorplan and chain checks pass
+     - not run
+     -
+     -
+     -
+     -
+     - 47,285 cells synthesized
+     - estimator-1
 
 The layout picture (final.png) and the unit picture (units.png) are made by ``make picture`` and
 ``make unit-picture`` from the routed DEF of signoff-3, and g1250.png by ``make g1250-picture``

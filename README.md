@@ -12,7 +12,13 @@ Release 1.2 (revision B, sorrento_str_revb) changes the IDCODE and the APB `ID` 
 hold, as a functional ECO on release 1.1's routed database. Release 1.3 (the 1,250 MHz grade,
 sorrento_str_1250) is revision B hardened a second time with clk_smp at 1.25 GHz. Release 1.4, which
 puts the IDs in metal straps and spare cells over the core (base sorrento_str_spare, product
-sorrento_str_metal), is built but not yet signed off.
+sorrento_str_metal), is built but not signed off and is set aside.
+
+The RTL at this commit differs from the signed-off layouts in two places, and no layout of it has
+been built yet. The phase estimator has a residual-turn loop, so that its estimate does not lag
+when `RATE` is only the nominal ratio (up to 400 ppm off), and `SLIPS` reads 0 across a
+sample-domain reset or BIST run instead of a mix of old and cleared bits. The figures below
+belong to the signed-off layouts and their RTL (39c47d9).
 
 <img src="runs/final.png" alt="Routed layout of release 1.1 (signoff-3)" width="600">
 
@@ -72,9 +78,14 @@ are marked as estimates.
 Closed:
 
 - The specification, interface, design review, bit-true model and vectors. The RTL was frozen at
-  7d5250a and changed once after the freeze, at 329a522.
-- The self-checking bench of twelve runs passes against the model and on the routed netlists,
-  with mutants and coverage above their bars.
+  7d5250a and changed after the freeze at 329a522 and, after the three releases, at 26099ed
+  (`SLIPS` across resets), 8a140df, 011f642 and 1f87743 (the residual-turn loop). The loop's plan
+  was reviewed twice before its RTL (design review, residual turn).
+- The self-checking bench of twelve runs passes against the model and on the released layouts'
+  netlists, with mutants and coverage above their bars. On the present RTL the bench passes
+  against the model, with coverage and mutants above their bars (run estimator-1). The rate_offset
+  run (`RATE` at 4, symbols 100 ppm slow) takes ppm_plus's place on the bench, which allows twelve
+  runs, and ppm_plus stays in the model checks.
 - The flow from RTL to GDS by make, with an ECO stage on the routed database. Revision B is built
   by that stage, and the grade by the release's stages with the settings of flow/grade_1250.mk.
 - The three layouts are signed off in signoff-5, the project checks pass on all three and the
@@ -85,17 +96,24 @@ Closed:
 
 Open:
 
+- The present RTL has no layout. New runs of release 1.1, revision B and the grade, with their
+  sign-off, are the next step. It synthesizes to 47,285 cells (45,682 before) and places at 55.7%
+  with chains of 355 or 356 flops (run estimator-1, placement only). Until then the signed-off
+  layouts carry the estimator's lag off `RATE` and the `SLIPS` crossing fault.
+- At 3 dB and `GAIN` 7 the loop raises the estimate's spread with `RATE` matched from 0.015 to
+  0.041 sample, and at 400 ppm the mean is still 0.066 sample after 4,400 blocks (model, run
+  estimator-1). Settling at `GAIN` 7 takes about 2,900 blocks at 400 ppm even at 40 dB.
+- Release 1.4 is set aside. Its base and product stages and goals rest on release 1.1's previous
+  layout, and `make signoff` has not been run on this commit.
+- Four mutants of the sign-off's draw survive on the present RTL, all in logic that the change
+  left alone or that the locked bench cannot reach: a `SLIPS` decode bit used only above 32 slips
+  (tests/slips catches it), an accumulator compare bit, the TAP's BIST request reset and an
+  inverted gate clock (run estimator-1).
 - The grade's hold at FF (+5.9 ps against +5 ps) and the setup of its sample inputs (+69.4 ps)
   pass with little room.
-- Release 1.4 is not signed off. Its base and product reach GDS by make, and in the working
-  folder both sign-off runs give 29 passed with only the record failing, since neither has a
-  record row, and every project check passes (runs spare-1 and metal-1, 2b1fb53). The closing run
-  signoff-6, with the five configurations from a clean clone, the two new record rows and the
-  release runs, is still to be made.
 - The synthesis setting ABC_DELAY_PS was removed after signoff-5, since it never reached ABC.
   ABC maps for least delay without a target. Rebuilt without it in the working folder, the three
-  released layouts give signoff-5's final DEF digests. signoff-6 is to show this from a clean
-  clone.
+  released layouts gave signoff-5's final DEF digests (2b1fb53).
 - The metal stage reroutes one held net beside a moved strap net, because the router's pin
   access patches do not see the held special wires (metal-1).
 - The grade's early sign-off runs on its placed database, because on the synthesized netlist the
@@ -112,7 +130,8 @@ The release notes list the other open items and the behaviour noticed in the run
 The test command is `bash .ci/run`. It needs the EDA tools and `signoff` on the machine, and
 installs make, Python 3, gzip, coreutils, GNU patch, numpy and pytest when they are missing. It
 runs the model checks, compares the vectors and the coefficient table with their generators, and
-runs the BIST harness against a stuck bit and the four-state reset check on the RTL. It then runs
+runs the BIST harness against a stuck bit, the four-state reset check on the RTL and the `SLIPS`
+crossing simulation. It then runs
 the sign-off tool's lock, design, bench, coverage and mutant checks in the background beside the
 flow through placement with the scan stitch, followed by the early sign-off on the placed
 database and the floorplan and scan chain checks. Revision B's lock, design and bench are run on
@@ -171,6 +190,7 @@ and the records are in runs/. Timing across a hierarchy does not apply, because 
 | scan chains | `make check-scan`, `make check-scan-final` | 16 chains balanced within one flop, lockups, no chain ending on a synchronizer's first stage, stitch wire share of routed wire |
 | scan shift | `make check-scan-shift` | a pattern shifted through every chain of the routed netlist in Icarus |
 | four-state reset | `make check-x-rtl`, `make check-x` | no control output unknown after reset, on the RTL and the routed netlist in Icarus |
+| `SLIPS` crossing | `make -C tests/slips test` | every `SLIPS` read across 1,500 resets and BIST-length resets is the old count or 0, with the Gray bits reaching their synchronizers up to 900 ps apart and some taken one pclk edge late, on the RTL in Icarus |
 | clocks | `make check-clocks`, and in `make cts` | clk_smp insertion and skew to every flop and SRAM, func and bist, SS and FF, on the routed layout with extracted parasitics and on the tree stage's database with placement parasitics |
 | power sources | `make check-power-sources` | the committed bump feed points equal the grid stage's |
 | hand-off views | `make check-views` | abstract size, pins, sides and layers against the routed DEF, each corner's model against the flat layout's port timing and the port budgets, each flat SDC against its source set |
