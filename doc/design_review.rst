@@ -342,7 +342,8 @@ it twice. Its review (E-1 to E-4) showed that it cannot serve a signal below abo
 second plan replaced it by a loop on a second state smoothed at min(k, 4). That plan synthesized to
 50,212 cells and placed at 58.5% against the 51 to 57% of the floorplan check, so the final plan
 smooths the one state at min(k, 4) and its angle on at 2^-k (Phase estimator, step 8). The second
-review (E-6 to E-11) read the second plan, and its cases were worked again on the final one.
+review (E-6 to E-11) read the second plan, and its cases were worked again on the final one. The
+third review (E-12 to E-18) read the final plan.
 
 .. list-table::
    :header-rows: 1
@@ -379,8 +380,7 @@ review (E-6 to E-11) read the second plan, and its cases were worked again on th
      - minor
      - Noise-only input walked phi to its limit, and a carrier after it took 276 blocks at k = 4
        to settle.
-     - The loop's integral gain is a quarter of its pull, so noise moves phi slowly. The settling
-       after noise is listed with the loop's figures in the run record.
+     - Not fixed in the final plan, which gives the recovery after noise instead (E-17).
      - run record estimator-1
    * - E-5
      - minor
@@ -431,3 +431,45 @@ review (E-6 to E-11) read the second plan, and its cases were worked again on th
      - The accumulator section used R and h = r >> 1, while the model uses the packet's rs.
      - The section says that R is rs and h = rs >> 1.
      - model accumulator; bench runs
+   * - E-12
+     - serious
+     - A block with a single invalid word was left out of the loop and, above GAIN 4, of the angle
+       smoothing, so a stream with one bubble per block never moved phi: 0.33 to 0.42 sample at
+       GAIN 4 and 100 ppm, up to 2 samples at GAIN 7, with ``LOCKED`` high.
+     - Only a block with more than 8 invalid words counts as a gap.
+     - model check with one invalid word in every block at GAIN 4 and 7, seen failing on the
+       previous estimator
+   * - E-13
+     - serious
+     - After a long gap the first complete block's pull was taken against the decayed state's
+       angle: a 100-block gap at GAIN 7 and 100 ppm moved phi by 15 LSB and left 379 blocks out
+       of the tolerance.
+     - A gap restarts the hold, so the loop waits 2^ks blocks for the state to build up again.
+     - run record estimator-1 (200-block gap: 0.061 at GAIN 4 and 7)
+   * - E-14
+     - minor
+     - Above GAIN 4 the output angle started from one block's angle and decayed with 2^-k, so with
+       ``RATE`` matched it took up to 207 blocks at 12 dB to come within the tolerance.
+     - The angle smoothing waits for the hold too, and the hold restarts when ks rises.
+     - run record estimator-1 (``GAIN`` 0 to 7)
+   * - E-15
+     - minor
+     - The interface gave the angle smoothing as 2^-(k-4) while the plan and model use 2^-k.
+     - The ``GAIN`` row says 2^-k.
+     - document
+   * - E-16
+     - minor
+     - The loop's noise at GAIN 4 with ``RATE`` matched was not stated: 8 to 10% more spread.
+     - The plan states it.
+     - run record estimator-1
+   * - E-17
+     - minor
+     - The recovery after noise without a carrier was given only for the dropped first plan.
+     - The plan gives the model's figures for the final one.
+     - run record estimator-1
+   * - E-18
+     - minor
+     - The slip text assumed a symbol length of 4 with ``RATE`` at 4, while the packet's length is
+       rs, so a counted load can leave one symbol there too.
+     - The plan and the interface state the rule for the symbol length.
+     - document

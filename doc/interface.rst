@@ -138,7 +138,7 @@ waits until the internal reset has ended and then completes normally.
      - RW
      - 0x4
      - bits 2:0 smoothing shift k: the block sums are smoothed with gain 2^-min(k, 4) and, above
-       4, their angle with 2^-(k-4)
+       4, their angle with 2^-k
    * - 0x010
      - ``STATUS``
      - RO
@@ -166,9 +166,11 @@ Unused bits read as zero and ignore writes.
 - ``LOCKED`` shows that the last four loads each moved the position by less than half a sample.
   It does not show that a signal is present, and zero input or noise without a carrier can hold
   it high.
-- At R = 4 a slip leaves two symbols or none in the block's first word. At other rates a counted
+- When the symbol length is exactly 4 samples, a slip leaves two symbols or none in the block's
+  first word. At other lengths, which include ``RATE`` at 4 with the symbols off it, a counted
   load can leave one, with no symbol dropped or doubled, so ``SLIPS`` counts loads outside
-  0 <= P < R, not lost or doubled symbols. ``SLIPS`` reads 0 from the start of a reset or BIST
+  0 <= P < R, not lost or doubled symbols (R being the symbol length that the estimator
+  measures). ``SLIPS`` reads 0 from the start of a reset or BIST
   run until about 31 ``clk_smp`` cycles after it, while the cleared count crosses.
 
 Requests that meet

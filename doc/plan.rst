@@ -123,10 +123,12 @@ block in which the new rate is applied.
 
 Besides the smoothing state (sr, si), the estimator keeps an output angle o (24-bit, the angle in
 2^-16 turn with 8 fraction bits), the residual turn phi (20-bit signed, in 2^-24 turn per block),
-the state's angle from the previous block and a count of blocks since the state was cleared. All
-are cleared by reset and by a block whose ``ENABLE`` is low, and phi is also cleared when a
-block's ``RATE`` differs from the previous block's. The state is smoothed with ks = min(k, 4),
-where k is ``GAIN``. For each block:
+the state's angle from the previous block and a hold count. All are cleared by reset and by a
+block whose ``ENABLE`` is low, and phi is also cleared when a block's ``RATE`` differs from the
+previous block's. The state is smoothed with ks = min(k, 4), where k is ``GAIN``. A block has a
+gap when more than 8 of its words were received with ``s_axis_tvalid`` low. The hold count
+restarts at 1 on a gap or when ks is above the previous block's, and otherwise counts blocks up
+to 31. The block is settled when the count is above 2^ks. For each block:
 
 1. Scale: xr = X_re >>> 2, xi = X_im >>> 2 (20-bit signed, since the magnitude of X is below 64 x 18,432).
    A coarser scale would let the floors of steps 2 and 3 build up a bias of about 2^ks LSB in the
@@ -147,9 +149,9 @@ where k is ``GAIN``. For each block:
    T[j] = round(2^16 atan(j/128) / (2 pi)), so T[128] = 8192. Then t = 16384 - t if swapped,
    t = 32768 - t if sr < 0, t = 65536 - t if si < 0, and a = t mod 65536.
    Output angle: with p = (o + (t << 8)) mod 2^24 and e = wrap24((a << 8) - p),
-   o = (p + (e >>> s)) mod 2^24, where s = k above k = 4 and 0 otherwise or on the first block
-   after a clear (so o = a << 8 there). Above k = 4, a block with a gap (a word received with
-   ``s_axis_tvalid`` low) leaves o = p.
+   o = (p + (e >>> s)) mod 2^24, where s = k in a settled block above k = 4 and 0 otherwise or on
+   the first block after a clear (so o = a << 8 there). Above k = 4, a block with a gap leaves
+   o = p.
 5. Timing fraction F = (c + (phi >>> 9) - (o >> 8)) mod 65536, the first symbol's position in the block
    as a fraction of a symbol. The line drifts against the fixed quarter-rate reference through the
    block, so the phase of the block sum belongs to its middle: the half-block turn c + (phi >>> 9)
@@ -158,10 +160,9 @@ where k is ``GAIN``. For each block:
    from -3 to just over 1. The 3 samples are the prefilter delay.
 7. The packet for block n is (pos, rs, valid). valid is the block's ``ENABLE``, and the position
    of an invalid packet is never used.
-8. Residual turn. If the state is nonzero, the previous block's a is known, the block has no gap
-   and more than 2^ks blocks have passed since the state was cleared (counting this one), the
-   pull m = wrap16(a - a_prev - t) is added as phi = sat(phi + ((m << 8) >>> max(k + 2, 6))),
-   where sat limits to -2^19 and 2^19 - 1.
+8. Residual turn. If the block is settled, the state is nonzero and the previous block's a is
+   known, the pull m = wrap16(a - a_prev - t) is added as
+   phi = sat(phi + ((m << 8) >>> max(k + 2, 6))), where sat limits to -2^19 and 2^19 - 1.
 
 The block sums turn by the true angle psi + rho every block, where rho = 256 (1/R_true - 1/R) turn
 and R_true is the ratio of the channelizer's sample clock to the symbol clock. The two clocks are
@@ -181,11 +182,16 @@ settles to zero for any rho inside the range of phi. Steps 4 to 6 use the same t
   slower integral keeps the noise of phi, which the angle smoothing would add up over 2^k blocks,
   at the level of a fixed turn. Below k = 4 the shift stays at 6, so that a state that follows
   each block closely does not make phi noisy, which a later rise of ``GAIN`` would carry along.
-  The loop starts 2^ks blocks after a clear, once the state has built up, so that the first
-  noisy angles do not kick phi.
-- Blocks with a gap are left out of step 8, and above k = 4 out of the angle smoothing. In a long
-  gap the state decays towards zero and its angle follows the rounding, which would otherwise be
-  taken for a turn.
+  With ``RATE`` matched the loop raises the spread at k = 4 by 8 to 10% (about 0.7 dB at 12 to
+  20 dB), the price of following the clock offset.
+- The hold keeps the loop and the angle smoothing off for 2^ks blocks while the state builds up:
+  after a clear, so that the first noisy angles do not kick phi, after a rise of ks, and after a
+  gap. In a long gap the state decays towards zero and its angle follows the rounding, which would
+  otherwise be taken for a turn, and above k = 4 the angle smoothing only turns through it. A few
+  invalid words per block, as a bursty source gives, change the sum little and leave the loop
+  running.
+- Noise without a carrier walks phi towards its limits. A carrier after 400 blocks of noise is
+  within the tolerance after about 170 blocks at k = 4 and 2,200 at k = 7 (model).
 - phi >>> 8 is in 2^-16 turn per block. At R = 4, rho = -64 x offset turn, so phi saturates at
   2048 x 2^-16 turn, or 488 ppm. We state the range as +-400 ppm of ``RATE``, which covers the
   +-100 ppm of the unlocked clocks with margin. The error is within the tolerance after about
@@ -293,9 +299,10 @@ not formed:
 
 An assertion in the accumulator fires if a load finds pos - p > h.
 
-At R = 4 a slip leaves two symbols or none in the block's first word (the extra one lies in the
-words before). At other rates a counted load can leave one, with no symbol dropped or doubled, so
-the slip counter counts loads outside 0 <= P < R, not lost or doubled symbols. Slips are decided against the accumulator's own position, never against the
+When the symbol length R is exactly 4 samples, a slip leaves two symbols or none in the block's
+first word (the extra one lies in the words before). At other lengths, ``RATE`` at 4 with a
+residual turn included, a counted load can leave one, with no symbol dropped or doubled, so the
+slip counter counts loads outside 0 <= P < R, not lost or doubled symbols. Slips are decided against the accumulator's own position, never against the
 estimate alone, because the accumulator may already have crossed the symbol boundary that the
 estimate now shows. The read pointer never jumps.
 

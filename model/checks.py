@@ -4,7 +4,7 @@ import numpy as np
 
 from model.accumulator import ONE
 from model.block import APPLY_BLOCK, configurations
-from model.estimator import BLOCK_WORDS, PREFILTER_DELAY, PhaseEstimator, correlate
+from model.estimator import BLOCK_WORDS, PREFILTER_DELAY, PhaseEstimator, complete_blocks, correlate
 from model.signal import Transmission
 from model.vectors import DEFAULT_TAPS, RUNS, Run, Stimulus
 
@@ -23,6 +23,7 @@ OFFSET_SETTLED_SPAN = 600  # blocks compared at the end of each run
 OFFSET_RUN_SETTLED_BLOCK = 250
 RATE_WRITE_BLOCKS = 1200
 RATE_WRITE_BLOCK = 600
+BUBBLE_WORD = 10  # the one invalid word of every block
 
 
 def offset_blocks(gain):
@@ -74,6 +75,25 @@ def estimator_bias(rate, gain, offset_ppm=0.0):
         bias.append(smoothed)
         residual.append(smoothed - unsmoothed)
     return bias, residual
+
+
+def bubble_errors(gain):
+    """Errors with the symbols 100 ppm slow, RATE at 4 and one invalid word in every block."""
+    blocks = offset_blocks(gain)
+    transmission = Transmission(blocks * BLOCK_WORDS, 4 * (1 + 100e-6), BIAS_TIMINGS[0], seed=21)
+    valid = np.ones(blocks * BLOCK_WORDS, dtype=bool)
+    valid[BUBBLE_WORD::BLOCK_WORDS] = False
+    sums = correlate(transmission.i, transmission.q, valid)
+    complete = complete_blocks(valid)
+    estimator = PhaseEstimator()
+    errors = []
+    for n, configuration in enumerate(configurations(blocks, 0x400000, gain, True)):
+        position, _, valid_packet = estimator.step(sums[n], *configuration, complete[n])
+        if valid_packet:
+            start = 4 * BLOCK_WORDS * n - PREFILTER_DELAY
+            truth = (transmission.instants[0] - start) % transmission.rate - PREFILTER_DELAY
+            errors.append(circular(position / ONE - truth, transmission.rate))
+    return np.array(errors)
 
 
 def rate_write_errors(gain, written_rate):

@@ -9,6 +9,7 @@ TURN_FRACTION = 8  # residual turn in 2^-24 turn per block
 TURN_LIMIT = 1 << 19
 STATE_GAIN_LIMIT = 4
 AGE_LIMIT = 31
+GAP_LIMIT = 8  # invalid words that a block may hold and still steer the loop
 CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1)
 ATAN_TABLE = tuple(math.floor(65536 * math.atan(j / 128) / (2 * math.pi) + 0.5) for j in range(129))
 
@@ -96,8 +97,9 @@ def integral_shift(gain):
 
 
 def complete_blocks(valid):
-    """Blocks all of whose words were received valid."""
-    return [bool(block.all()) for block in np.asarray(valid, dtype=bool).reshape(-1, BLOCK_WORDS)]
+    """Blocks with at most GAP_LIMIT words received invalid."""
+    blocks = np.asarray(valid, dtype=bool).reshape(-1, BLOCK_WORDS)
+    return [int(np.sum(~block)) <= GAP_LIMIT for block in blocks]
 
 
 class PhaseEstimator:
@@ -111,12 +113,13 @@ class PhaseEstimator:
         self.residual = 0  # phi, the turn per block that psi leaves
         self.rate = None  # RATE of the previous block
         self.previous = None  # state angle of the previous block
-        self.age = 0  # blocks since the state was cleared, saturating
+        self.age = 0  # blocks since the hold restarted, saturating
+        self.hold_gain = 0  # min(k, 4) of the previous block
 
     def step(self, sums, rate, gain, enable, complete=True):
         """Packet (pos, rate, valid) of one block from its correlator sums.
 
-        complete is false when a word of the block was received with tvalid low."""
+        complete is false when more than GAP_LIMIT words of the block were received with tvalid low."""
         if not enable:
             self.clear()
             return 0, rate, False
@@ -144,6 +147,15 @@ class PhaseEstimator:
                       wrap(turned_imaginary + ((scaled_imaginary - turned_imaginary) >> state_gain), 20))
         phase = arctangent(self.state[1], self.state[0])
 
+        # hold
+        # The loop and the angle smoothing wait 2^min(k, 4) blocks after a clear, a gap or a rise of
+        # min(k, 4), for the state to build up. In a long gap the state decays towards zero and its
+        # angle follows the rounding, which would otherwise be taken for a turn.
+        restart = not complete or state_gain > self.hold_gain
+        self.hold_gain = state_gain
+        self.age = 1 if restart else min(self.age + 1, AGE_LIMIT)
+        settled = self.age > 1 << state_gain
+
         # output angle, smoothed on by 2^-k along the same turn above k = 4; a block with a gap
         # only turns it
         smoothing = gain > STATE_GAIN_LIMIT and self.output is not None
@@ -151,7 +163,7 @@ class PhaseEstimator:
         if smoothing and not complete:
             self.output = predicted
         else:
-            shift = gain if smoothing else 0
+            shift = gain if smoothing and settled else 0
             self.output = (predicted + (wrap((phase << 8) - predicted, 24) >> shift)) % (1 << 24)
 
         # timing
@@ -161,11 +173,9 @@ class PhaseEstimator:
 
         # residual turn
         # The state's angle moves by the applied turn plus its pull towards the sums, and phi
-        # integrates the pull once the state has had 2^min(k, 4) blocks to build up. A block with
-        # a gap is left out, since a state that decays in a long gap follows its rounding.
-        self.age = min(self.age + 1, AGE_LIMIT)
+        # integrates the pull.
         current = phase if self.state != (0, 0) else None
-        if current is not None and self.previous is not None and self.age > 1 << state_gain and complete:
+        if current is not None and self.previous is not None and settled:
             pull = wrap(current - self.previous - turn, 16)
             self.residual = saturate(self.residual + ((pull << TURN_FRACTION) >> integral_shift(gain)))
         self.previous = current

@@ -20,6 +20,7 @@ module str_phase_estimator (
     localparam logic [23:0] RATE_LOWEST  = 24'h3FC28F;
     localparam logic [23:0] RATE_HIGHEST = 24'h403D71;
     localparam int          CORDIC_REACH = 18181;  // sum of the 14 angles
+    localparam logic [3:0]  GAP_LIMIT    = 4'd8;   // invalid words a block may hold and still steer the loop
 
     // turn schedule, cycles after word_first
     localparam logic [5:0] TURN_LOAD = 6'd32;  // psi and the previous state are ready
@@ -320,18 +321,18 @@ module str_phase_estimator (
 
     // BLOCK TIMING
     logic [5:0] block_count;  // cycles since word_first
-    logic       gap_running;  // a word of the block at the input was invalid
-    logic       block_gap;    // the same for the block being estimated
+    logic [3:0] gap_count;    // invalid words of the block at the input, saturating
+    logic       block_gap;    // more than GAP_LIMIT of them in the block being estimated
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            gap_running <= 1'b0;
-            block_gap   <= 1'b0;
+            gap_count <= '0;
+            block_gap <= 1'b0;
         end else if (word_first) begin
-            gap_running <= !word_valid;
-            block_gap   <= gap_running;
-        end else if (!word_valid) begin
-            gap_running <= 1'b1;
+            gap_count <= 4'(!word_valid);
+            block_gap <= gap_count > GAP_LIMIT;
+        end else if (!word_valid && gap_count != 4'd15) begin
+            gap_count <= gap_count + 4'd1;
         end
     end
 
@@ -596,6 +597,30 @@ module str_phase_estimator (
         end
     end
 
+    // HOLD
+    // The loop and the angle smoothing wait 2^min(k, 4) blocks after a clear, a gap or a rise of
+    // min(k, 4), for the state to build up. In a long gap the state decays towards zero and its
+    // angle follows the rounding, which would otherwise be taken for a turn.
+    logic [4:0] age;        // blocks since the hold restarted, saturating
+    logic [4:0] age_next;
+    logic [2:0] hold_gain;  // min(k, 4) of the previous block
+    logic       restart;
+    logic       settled;
+
+    assign restart  = block_gap || state_gain > hold_gain;
+    assign age_next = restart ? 5'd1 : (age == 5'd31) ? age : age + 5'd1;
+    assign settled  = age_next > (5'd1 << state_gain);
+
+    always_ff @(posedge tail_clock) begin
+        if (reset) begin
+            age       <= '0;
+            hold_gain <= '0;
+        end else if (step == STEP_RESIDUAL) begin
+            age       <= block_enable ? age_next : '0;
+            hold_gain <= block_enable ? state_gain : '0;
+        end
+    end
+
     // OUTPUT ANGLE
     // Above k = 4 the angle is smoothed on by 2^-k, following the same turn as the state. A block
     // with a gap only turns it.
@@ -607,7 +632,7 @@ module str_phase_estimator (
     logic [2:0]         output_shift;
 
     assign output_smoothing = block_gain > 3'd4 && output_known;
-    assign output_shift     = output_smoothing ? block_gain : 3'd0;
+    assign output_shift     = (output_smoothing && settled) ? block_gain : 3'd0;
 
     always_ff @(posedge tail_clock) begin
         if (step == STEP_SCALE) begin
@@ -632,11 +657,9 @@ module str_phase_estimator (
 
     // RESIDUAL TURN
     // The state's angle moves by the applied turn plus its pull towards the sums, and phi
-    // integrates the pull once the state has had 2^min(k, 4) blocks to build up. A block with a
-    // gap is left out, since a state that decays in a long gap follows its rounding.
+    // integrates the pull.
     logic [15:0]        previous_angle;  // a of the previous block
     logic               previous_known;
-    logic [4:0]         age;             // blocks since the state was cleared, saturating
     logic signed [15:0] pull;
     logic signed [22:0] residual_sum;
     logic               residual_update;
@@ -644,7 +667,7 @@ module str_phase_estimator (
 
     assign integral_shift  = (block_gain < 3'd4) ? 4'd6 : 4'(block_gain) + 4'd2;
     assign residual_sum    = 23'(residual) + 23'((24'(pull) <<< 8) >>> integral_shift);
-    assign residual_update = state_present && previous_known && !block_gap && age >= (5'd1 << state_gain);
+    assign residual_update = state_present && previous_known && settled;
 
     always_ff @(posedge tail_clock) begin
         if (step == STEP_OUTPUT) begin
@@ -659,20 +682,17 @@ module str_phase_estimator (
         if (reset) begin
             residual       <= '0;
             previous_known <= 1'b0;
-            age            <= '0;
         end else if (turn_load && rate_changed) begin
             residual <= '0;
         end else if (step == STEP_RESIDUAL) begin
             if (!block_enable) begin
                 residual       <= '0;
                 previous_known <= 1'b0;
-                age            <= '0;
             end else begin
                 if (residual_update) begin
                     residual <= saturated(residual_sum);
                 end
                 previous_known <= state_present;
-                age            <= (age == 5'd31) ? age : age + 5'd1;
             end
         end
     end

@@ -45,6 +45,14 @@ def test_rate_write_of_true_ratio(gain):
     assert np.abs(errors[checks.RATE_WRITE_BLOCK - 1:]).max() <= checks.TOLERANCE
 
 
+@pytest.mark.parametrize("gain", (4, 7))
+def test_one_invalid_word_per_block(gain):
+    # a single bubble in every block must not stop the loop or the angle smoothing
+    errors = checks.bubble_errors(gain)[-checks.OFFSET_SETTLED_SPAN:]
+    assert abs(errors.mean()) <= checks.TOLERANCE / 4
+    assert np.abs(errors).max() <= checks.TOLERANCE
+
+
 def test_rate_offset_run_settled():
     exact, _ = checks.position_errors("rate_offset", checks.OFFSET_RUN_SETTLED_BLOCK)
     assert len(exact) > 5000

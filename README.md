@@ -79,8 +79,8 @@ Closed:
 
 - The specification, interface, design review, bit-true model and vectors. The RTL was frozen at
   7d5250a and changed after the freeze at 329a522 and, after the three releases, at 26099ed
-  (`SLIPS` across resets), 8a140df, 011f642 and 1f87743 (the residual-turn loop). The loop's plan
-  was reviewed twice before its RTL (design review, residual turn).
+  (`SLIPS` across resets) and from 8a140df on (the residual-turn loop). The loop's plans were
+  reviewed three times (design review, residual turn).
 - The self-checking bench of twelve runs passes against the model and on the released layouts'
   netlists, with mutants and coverage above their bars. On the present RTL the bench passes
   against the model, with coverage and mutants above their bars (run estimator-1). The rate_offset
@@ -97,12 +97,15 @@ Closed:
 Open:
 
 - The present RTL has no layout. New runs of release 1.1, revision B and the grade, with their
-  sign-off, are the next step. It synthesizes to 47,285 cells (45,682 before) and places at 55.7%
-  with chains of 355 or 356 flops (run estimator-1, placement only). Until then the signed-off
+  sign-off, are the next step. It synthesizes to 47,023 cells (45,682 before), and an earlier
+  commit of it (011f642) placed at 55.7% with chains of 355 or 356 flops (run estimator-1,
+  placement only). Until then the signed-off
   layouts carry the estimator's lag off `RATE` and the `SLIPS` crossing fault.
 - At 3 dB and `GAIN` 7 the loop raises the estimate's spread with `RATE` matched from 0.015 to
-  0.041 sample, and at 400 ppm the mean is still 0.066 sample after 4,400 blocks (model, run
-  estimator-1). Settling at `GAIN` 7 takes about 2,900 blocks at 400 ppm even at 40 dB.
+  0.041 sample (0.032 to 0.068 at R = 3.985), and at 400 ppm the mean is still 0.066 sample
+  after 4,400 blocks (model, run estimator-1). Settling at `GAIN` 7 takes about 2,900 blocks at
+  400 ppm even at 40 dB, and after a rise of `GAIN` from 0 to 7 the error stays just above the
+  tolerance (0.068 sample) for 182 blocks.
 - Release 1.4 is set aside. Its base and product stages and goals rest on release 1.1's previous
   layout, and `make signoff` has not been run on this commit.
 - Four mutants of the sign-off's draw survive on the present RTL, all in logic that the change
