@@ -605,6 +605,8 @@ The model runs these checks on its own output, and they must pass before vectors
   600 blocks of runs of 1,200 blocks (1,600 at k = 5, 2,400 at k = 6 and 4,400 at k = 7).
 - A write of the symbols' own ratio to ``RATE`` after the loop has settled moves no block out of
   the tolerance (k = 2 and 4).
+- With one invalid word in every block and the symbols 100 ppm slow, the last 600 blocks stay
+  within the tolerance (k = 4 and 7).
 - The rate_offset run (``RATE`` at 4, 16APSK 100 ppm slow): every emitted symbol within the
   tolerance from block 250.
 - The position of every emitted symbol against the transmitted symbol instant at R other than 4.

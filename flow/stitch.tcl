@@ -146,9 +146,12 @@ if {$::env(SCAN_PLACE_AGAIN)} {
 set hpwl_placed [total_hpwl $block]
 
 # A synchronizer's first stage must drive neither scan_out nor a lockup latch into another
-# domain, so the nearest other flop of its domain takes the last place of the segment.
+# domain, so the nearest other flop of its domain takes the last place of the segment. When the
+# segment holds only first stages, the nearest such flop of a later segment is moved in, and
+# failing that one of an earlier segment, after which the chain is checked again from its start.
 proc end_segments {order} {
     set stage1 {_sync\.stage1_reg$}
+    set restarts 0
     for {set end 0} {$end < [llength $order]} {incr end} {
         set here [lindex $order $end]
         set next [lindex $order $end+1]
@@ -158,12 +161,78 @@ proc end_segments {order} {
             incr position -1
         }
         set other [lindex $order $position]
-        if {$position < 0 || $::domain($other) ne $::domain($here)} {
+        if {$position >= 0 && $::domain($other) eq $::domain($here)} {
+            set order [linsert [lreplace $order $position $position] $end $other]
+            continue
+        }
+        set found -1
+        for {set j [expr {$end + 1}]} {$j < [llength $order]} {incr j} {
+            set candidate [lindex $order $j]
+            if {$::domain($candidate) eq $::domain($here) && ![regexp $stage1 $candidate]} {
+                set found $j
+                break
+            }
+        }
+        if {$found >= 0} {
+            set order [linsert [lreplace $order $found $found] [expr {$end + 1}] [lindex $order $found]]
+            continue
+        }
+        for {set j [expr {$position - 1}]} {$j >= 0} {incr j -1} {
+            set candidate [lindex $order $j]
+            if {$::domain($candidate) eq $::domain($here) && ![regexp $stage1 $candidate]} {
+                set found $j
+                break
+            }
+        }
+        if {$found < 0} {
             error "no flop to end the $::domain($here) segment after $here"
         }
-        set order [linsert [lreplace $order $position $position] $end $other]
+        set order [linsert [lreplace $order $found $found] $end [lindex $order $found]]
+        if {[incr restarts] > 100} {
+            error "the $::domain($here) segments of a chain cannot all end on a flop past its synchronizers"
+        }
+        set end -1
     }
     return $order
+}
+
+# A chain whose only flops of a domain are synchronizer first stages cannot end that segment, so
+# one of them trades places with a flop of its domain from the chain that has most of them.
+set stage1 {_sync\.stage1_reg$}
+for {set i 0} {$i < $chain_count} {incr i} {
+    set seen {}
+    foreach name $chain($i) {
+        set d $domain($name)
+        if {[dict exists $seen $d]} continue
+        dict set seen $d 1
+        set own [lsearch -all -inline -not -regexp [lmap n $chain($i) {expr {$domain($n) eq $d ? $n : "-"}}] {^-$}]
+        if {[llength [lsearch -all -inline -not -regexp $own $stage1]] > 0} continue
+        set best -1
+        set best_count 1
+        for {set j 0} {$j < $chain_count} {incr j} {
+            set count 0
+            foreach n $chain($j) {
+                if {$domain($n) eq $d && ![regexp $stage1 $n]} {incr count}
+            }
+            if {$count > $best_count} {
+                set best $j
+                set best_count $count
+            }
+        }
+        if {$best < 0} {
+            error "no chain can lend a $d flop to chain $i"
+        }
+        set lone [lindex $own 0]
+        foreach n $chain($best) {
+            if {$domain($n) eq $d && ![regexp $stage1 $n]} {
+                set lent $n
+                break
+            }
+        }
+        set chain($i) [lreplace $chain($i) [lsearch -exact $chain($i) $lone] [lsearch -exact $chain($i) $lone] $lent]
+        set chain($best) [lreplace $chain($best) [lsearch -exact $chain($best) $lent] [lsearch -exact $chain($best) $lent] $lone]
+        puts "scan order: $lone and $lent trade chains $i and $best"
+    }
 }
 
 set ordered 0
