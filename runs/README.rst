@@ -538,6 +538,36 @@ Runs
      -
      -
      - release notes (continuous integration)
+   * - ci19 (bash .ci/run, clean clone, empty HOME)
+     - cd1ff86
+     - CI, 20 passed, 0 failed, 19 min, with the SLIPS crossing simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - release notes (continuous integration)
+   * - ci20 (bash .ci/run, clean clone, empty HOME)
+     - 86697cf
+     - CI, 15 passed, 5 failed: the grade's scan stitch stopped on a tck segment of one synchronizer first stage, and its four checks did not run
+     -
+     -
+     -
+     -
+     -
+     -
+     - commit 66807ea (scan stitch)
+   * - ci21 (bash .ci/run, clean clone, empty HOME)
+     - 66807ea
+     - CI, 20 passed, 0 failed, about 20 min
+     -
+     -
+     -
+     -
+     -
+     -
+     - release notes (continuous integration)
    * - slips-1 (make -C tests/slips test)
      - 26099ed, and 25fbca1's str_apb_regs.sv
      - SLIPS crossing simulation, 3 of 3 runs pass; 3 of 3 fail on the previous file

@@ -92,7 +92,8 @@ Closed:
   chain order is unchanged. `signoff run --release` passes on all three (runs/release-1.3).
 - The test description, the tester vectors, the hand-off views with their read-back and the
   integration notes for a chip of four slices.
-- CI gave 19 passed, 0 failed in 10 min 43 s from a clean clone of e754988 (ci18).
+- CI gave 20 passed, 0 failed in about 20 minutes from a clean clone of 66807ea (ci21), with the
+  model checks off `RATE` taking 5 minutes of it.
 
 Open:
 
