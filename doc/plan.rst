@@ -133,8 +133,8 @@ to 31. The block is settled when the count is above 2^ks. For each block:
 1. Scale: xr = X_re >>> 2, xi = X_im >>> 2 (20-bit signed, since the magnitude of X is below 64 x 18,432).
    A coarser scale would let the floors of steps 2 and 3 build up a bias of about 2^ks LSB in the
    smoothed vector, which grows into a timing bias for weak signals.
-2. Turn the state (sr, si), 20-bit signed, by t = psi + (phi >>> 8) with 14 CORDIC iterations. The
-   working values are 22-bit signed, starting at x = sr, y = si, z = t. For i = 0 to 13, with
+2. Turn the state (sr, si), 20-bit signed, by u = psi + (phi >>> 8) with 14 CORDIC iterations. The
+   working values are 22-bit signed, starting at x = sr, y = si, z = u. For i = 0 to 13, with
    A = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1): if z >= 0 then
    x, y, z = x - (y >>> i), y + (x >>> i), z - A_i, else x, y, z = x + (y >>> i), y - (x >>> i),
    z + A_i. Then remove the CORDIC gain with
@@ -148,7 +148,7 @@ to 31. The block is settled when the count is above 2^ks. For each block:
    floor(128 small / big), which is 0 to 128. t = T[q7] with
    T[j] = round(2^16 atan(j/128) / (2 pi)), so T[128] = 8192. Then t = 16384 - t if swapped,
    t = 32768 - t if sr < 0, t = 65536 - t if si < 0, and a = t mod 65536.
-   Output angle: with p = (o + (t << 8)) mod 2^24 and e = wrap24((a << 8) - p),
+   Output angle: with p = (o + (u << 8)) mod 2^24 and e = wrap24((a << 8) - p),
    o = (p + (e >>> s)) mod 2^24, where s = k in a settled block above k = 4 and 0 otherwise or on
    the first block after a clear (so o = a << 8 there). Above k = 4, a block with a gap leaves
    o = p.
@@ -161,7 +161,7 @@ to 31. The block is settled when the count is above 2^ks. For each block:
 7. The packet for block n is (pos, rs, valid). valid is the block's ``ENABLE``, and the position
    of an invalid packet is never used.
 8. Residual turn. If the block is settled, the state is nonzero and the previous block's a is
-   known, the pull m = wrap16(a - a_prev - t) is added as
+   known, the pull m = wrap16(a - a_prev - u) is added as
    phi = sat(phi + ((m << 8) >>> max(k + 2, 6))), where sat limits to -2^19 and 2^19 - 1.
 
 The block sums turn by the true angle psi + rho every block, where rho = 256 (1/R_true - 1/R) turn
@@ -225,7 +225,7 @@ settles to zero for any rho inside the range of phi. Steps 4 to 6 use the same t
   accumulator steps at the true symbol rate inside the block as well.
 - A ``RATE`` write is taken as the true ratio, so phi restarts from zero on the first block of the
   new rate.
-- The CORDIC angle t is at most 15,788 + 2,048 = 17,836 in size, inside the 18,181 that the 14
+- The CORDIC angle u is at most 15,788 + 2,048 = 17,836 in size, inside the 18,181 that the 14
   angles reach. The pull m is 16-bit and the sum before saturation fits 23 bits.
 
 The model measures the residual error against the unsmoothed estimate and the settled error with

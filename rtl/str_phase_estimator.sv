@@ -427,7 +427,7 @@ module str_phase_estimator (
     logic               carry_re;
     logic               carry_im;
     logic signed [15:0] angle;
-    logic signed [15:0] turn;          // t = psi + (phi >>> 8) of the block being turned
+    logic signed [15:0] turn;          // u = psi + (phi >>> 8) of the block being turned
     logic signed [19:0] residual;      // phi, 2^-24 turn per block
     logic [3:0]         iteration;
     logic [13:0]        angle_step;
@@ -626,7 +626,7 @@ module str_phase_estimator (
     // with a gap only turns it.
     logic [23:0]        output_angle;   // o, 8 fraction bits
     logic               output_known;
-    logic [23:0]        predicted;      // o + (t << 8)
+    logic [23:0]        predicted;      // o + (u << 8)
     logic signed [23:0] output_error;
     logic               output_smoothing;
     logic [2:0]         output_shift;
