@@ -568,6 +568,16 @@ Runs
      -
      -
      - release notes (continuous integration)
+   * - layout-1 (make finish, working folder, release 1.1's flow on the residual-turn RTL)
+     - 596036d
+     - GDS; no sign-off or project checks
+     - +14.5 ps (output angle add)
+     - 0
+     - -0.4 ps, 1 endpoint
+     - 0
+     - 0 router violations
+     - 7,497 um2 (57%) after repair, 173,064 um
+     - layout-1
    * - slips-1 (make -C tests/slips test)
      - 26099ed, and 25fbca1's str_apb_regs.sv
      - SLIPS crossing simulation, 3 of 3 runs pass; 3 of 3 fail on the previous file

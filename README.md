@@ -97,8 +97,11 @@ Closed:
 
 Open:
 
-- The present RTL has no layout. New runs of release 1.1, revision B and the grade, with their
-  sign-off, are the next step. It synthesizes to 47,023 cells (45,682 before), and an earlier
+- The present RTL has no signed-off layout. A first run of release 1.1's flow on it reached GDS
+  with 0 router violations, but with SS setup at +14.5 ps on the estimator's output angle add and
+  FF hold at -0.4 ps on one sample input flop (run layout-1, working folder, no sign-off). The
+  output angle's add is to be split over two steps in the RTL, and then new runs of release 1.1,
+  revision B and the grade, with their sign-off, are the next step. It synthesizes to 47,023 cells (45,682 before), and an earlier
   commit of it (011f642) placed at 55.7% with chains of 355 or 356 flops (run estimator-1,
   placement only). Until then the signed-off
   layouts carry the estimator's lag off `RATE` and the `SLIPS` crossing fault.
