@@ -3,7 +3,7 @@ First layout of the residual-turn RTL (layout-1)
 
 ``make finish`` in the working folder, build folder empty, on 596036d's scripts and RTL (release
 1.1's flow and settings, 8 threads), 04:52 to 05:40. It reached GDS with no router violation, but
-its timing is short of sign-off in two places. No sign-off run, own check or picture was made, so
+one hold endpoint at FF misses by 0.4 ps, and the setup margin at SS fell to +14.5 ps. No sign-off run, own check or picture was made, so
 release 1.1's picture and figures stand for the signed-off layout.
 
 Figures from the ECO stage's extracted timing (logs/eco_*.log), with release 1.1 (signoff-3) for
