@@ -630,16 +630,22 @@ module str_phase_estimator (
     logic signed [23:0] output_error;
     logic               output_smoothing;
     logic [2:0]         output_shift;
+    logic               output_turn_only;  // a gap block while smoothing: o = predicted
 
     assign output_smoothing = block_gain > 3'd4 && output_known;
-    assign output_shift     = (output_smoothing && settled) ? block_gain : 3'd0;
 
+    // The shift and the gap choice are registered a step ahead, so that STEP_OUTPUT holds only
+    // the shift and the add. Their inputs stand still from step 1 to STEP_OUTPUT: the block's
+    // gain and gap change only at the block start, which the configuration assertion keeps out
+    // of the steps, and age, hold_gain and output_known change at STEP_RESIDUAL.
     always_ff @(posedge tail_clock) begin
         if (step == STEP_SCALE) begin
             predicted <= output_known ? output_angle + {turn, 8'd0} : {turn, 8'd0};
         end
         if (step == STEP_ANGLE) begin
-            output_error <= $signed({state_angle_next, 8'd0} - predicted);
+            output_error     <= $signed({state_angle_next, 8'd0} - predicted);
+            output_shift     <= (output_smoothing && settled) ? block_gain : 3'd0;
+            output_turn_only <= output_smoothing && block_gap;
         end
     end
 
@@ -648,8 +654,7 @@ module str_phase_estimator (
             output_angle <= '0;
             output_known <= 1'b0;
         end else if (step == STEP_OUTPUT) begin
-            output_angle <= (output_smoothing && block_gap) ? predicted
-                                                            : predicted + 24'(output_error >>> output_shift);
+            output_angle <= output_turn_only ? predicted : predicted + 24'(output_error >>> output_shift);
         end else if (step == STEP_RESIDUAL) begin
             output_known <= block_enable;
         end
@@ -804,6 +809,11 @@ module str_phase_estimator (
                 assert (gained_re >= -22'sd524288 && gained_re < 22'sd524288
                         && gained_im >= -22'sd524288 && gained_im < 22'sd524288)
                     else $error("gain result exceeds 20 bits");
+            end
+            if (step == STEP_OUTPUT) begin
+                assert (output_shift == ((output_smoothing && settled) ? block_gain : 3'd0)
+                        && output_turn_only == (output_smoothing && block_gap))
+                    else $error("output shift or gap choice changed after STEP_ANGLE");
             end
             if (step == STEP_TABLE) begin
                 assert ({quotient_full, quotient} <= 8'd128)
