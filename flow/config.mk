@@ -102,6 +102,9 @@ CTS_CLOCK = clk_smp
 CTS_SIZES = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 CTS_MAX_SLEW = 40
 HOLD_MARGIN = 5
+# ps by which the repair after the tree tightens the sample inputs' minimum delay, since their
+# wires lost 5.4 ps of FF hold between the placement estimate and extraction (run layout-1)
+SAMPLE_PORT_MARGIN = 10
 # ps of SS setup slack that the repair after the tree aims for
 CTS_SETUP_MARGIN = 0
 

@@ -18,11 +18,14 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_DIR)/$mode.sdc
 estimate_parasitics -placement
 
-# SCAN PORT MARGIN
+# PORT MARGINS
 # The scan port wires lost about 10 ps of hold between the placement estimate and extraction in
-# the rehearsal, so these repairs see their minimum delays 15 ps tighter than the SDC's.
+# the rehearsal, so these repairs see their minimum delays 15 ps tighter than the SDC's. The
+# sample input wires lose less, but enough to take a sample flop repaired to HOLD_MARGIN below
+# zero at FF, so every mode's repair sees them SAMPLE_PORT_MARGIN ps tighter.
+set smp_clock [at_mean_arrival clk_smp]
+set_input_delay {*}$smp_clock -min -$::env(SAMPLE_PORT_MARGIN) [get_ports {s_axis_tdata[*] s_axis_tvalid}]
 if {$mode ne "func"} {
-    set smp_clock [at_mean_arrival clk_smp]
     set_input_delay {*}$smp_clock -min -15 [get_ports {scan_in[*]}]
     set_output_delay {*}$smp_clock -min -15 [get_ports {scan_out[*]}]
 }
