@@ -234,8 +234,10 @@ $(REPORTS)/unit_paths_%.txt: $(BUILD)/placed.odb flow/unit_paths.tcl $(SDC_FILES
 # CLOCK TREE
 CTS_SETTINGS = THREADS DONT_USE MACRO_MASTER MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CTS_BUFFER \
     CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_LEAF_FANOUT CTS_CLOCK CTS_SIZES CTS_MAX_SLEW
-CTS_REPAIR_SETTINGS = THREADS DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER HOLD_MARGIN CTS_SETUP_MARGIN
-export CTS_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_LEAF_FANOUT CTS_CLOCK CTS_SIZES CTS_MAX_SLEW HOLD_MARGIN CTS_SETUP_MARGIN
+CTS_REPAIR_SETTINGS = THREADS DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER HOLD_MARGIN CTS_SETUP_MARGIN \
+    SAMPLE_PORT_MARGIN
+export CTS_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_LEAF_FANOUT CTS_CLOCK CTS_SIZES CTS_MAX_SLEW HOLD_MARGIN CTS_SETUP_MARGIN \
+    SAMPLE_PORT_MARGIN
 
 cts: $(BUILD)/cts.odb $(REPORTS)/cts_clocks.txt
 
@@ -704,7 +706,11 @@ check-chain-order:
 	$(REVB_MAKE) $(REVB)/views/$(DESIGN)_chains.txt
 	python3 checks/chain_order.py --before $(CHAIN_ORDER_BEFORE) --after $(CHAIN_ORDER_AFTER)
 
-# METAL-PROGRAMMABLE IDS
+# RELEASE 1.4: METAL-PROGRAMMABLE IDS
+# Release 1.4 is set aside. Its stages below are outside `make signoff` and CI. They run at
+# 25fbca1, on the release 1.1 layout of that commit, which is the signed-off one; their layouts
+# were last built at 2b1fb53 (runs spare-3 and metal-2). They are kept as they ran there, and are
+# not run on this commit's release 1.1.
 # The base (sorrento_str_spare) is release 1.1's sources with the strap patch, and the product
 # (sorrento_str_metal) revision B's patched copy with it. The strap values of each copy come from
 # the ID settings, written into the copy as a package.
@@ -956,37 +962,32 @@ checks:
 	    $(MAKE) --no-print-directory $$target || { echo "FAILED: $$target"; status=1; }; \
 	done; exit $$status
 
-# Every level from its sources, in two lines side by side at pinned thread counts (8 and 7):
-# release 1.1 to GDS, revision B's ECO, the base stage and the metal stage one after another,
-# then their four sign-off runs and own checks; and the 1,250 MHz grade to GDS, then its sign-off
-# run and own checks. The chain order comparison, which reads release 1.1's and revision B's
-# views folders, comes last. Each step has its log in build/. SIGNOFF_FLAGS, REVB_SIGNOFF_FLAGS,
-# SPARE_SIGNOFF_FLAGS, METAL_SIGNOFF_FLAGS and G1250_SIGNOFF_FLAGS go to each configuration's
-# sign-off, so that one can record its figures while the others are held to their records.
+# Every released layout from its sources, in two lines side by side at pinned thread counts (8
+# and 7): release 1.1 to GDS and revision B's ECO, then their two sign-off runs and own checks;
+# and the 1,250 MHz grade to GDS, then its sign-off run and own checks. The chain order
+# comparison, which reads release 1.1's and revision B's views folders, comes last. Each step has
+# its log in build/. SIGNOFF_FLAGS, REVB_SIGNOFF_FLAGS and G1250_SIGNOFF_FLAGS go to each
+# configuration's sign-off, so that one can record its figures while the others are held to their
+# records. Release 1.4's base and metal stages are not part of it (see RELEASE 1.4 above).
 SIGNOFF_JOBS = 2
 G1250_SIGNOFF_JOBS = 6
-ECO_LINE_LOGS = build/signoff_$(DESIGN).log build/signoff_$(DESIGN)_revb.log build/signoff_$(DESIGN)_spare.log \
-    build/signoff_$(DESIGN)_metal.log build/checks.log build/revb_checks.log build/spare_checks.log build/metal_checks.log
+ECO_LINE_LOGS = build/signoff_$(DESIGN).log build/signoff_$(DESIGN)_revb.log build/checks.log build/revb_checks.log
 GRADE_LINE_LOGS = build/signoff_$(DESIGN)_1250.log build/g1250_checks.log
 
 signoff-eco-line:
 	@mkdir -p build
-	{ $(MAKE) --no-print-directory $(BUILD)/final.gds && $(MAKE) --no-print-directory revb \
-	    && $(MAKE) --no-print-directory spare && $(MAKE) --no-print-directory metal; } > build/build_$(DESIGN).log 2>&1 \
-	    || { tail -40 build/build_$(DESIGN).log; exit 1; }
+	{ $(MAKE) --no-print-directory $(BUILD)/final.gds && $(MAKE) --no-print-directory revb; } \
+	    > build/build_$(DESIGN).log 2>&1 || { tail -40 build/build_$(DESIGN).log; exit 1; }
 	status=0; pids=""; \
-	for config in "" _revb _spare _metal; do \
+	for config in "" _revb; do \
 	    case "$$config" in \
-	        _revb) flags="$(REVB_SIGNOFF_FLAGS)" ;; _spare) flags="$(SPARE_SIGNOFF_FLAGS)" ;; \
-	        _metal) flags="$(METAL_SIGNOFF_FLAGS)" ;; *) flags="$(SIGNOFF_FLAGS)" ;; \
+	        _revb) flags="$(REVB_SIGNOFF_FLAGS)" ;; *) flags="$(SIGNOFF_FLAGS)" ;; \
 	    esac; \
 	    signoff run signoff/$(DESIGN)$$config.toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN)$$config $$flags \
 	        > build/signoff_$(DESIGN)$$config.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	$(MAKE) --no-print-directory checks > build/checks.log 2>&1 & pids="$$pids $$!"; \
 	$(MAKE) --no-print-directory revb-checks > build/revb_checks.log 2>&1 & pids="$$pids $$!"; \
-	$(MAKE) --no-print-directory spare-checks > build/spare_checks.log 2>&1 & pids="$$pids $$!"; \
-	$(MAKE) --no-print-directory metal-checks > build/metal_checks.log 2>&1 & pids="$$pids $$!"; \
 	for job in $$pids; do wait $$job || status=1; done; exit $$status
 
 signoff-grade-line:
