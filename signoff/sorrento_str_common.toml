@@ -64,5 +64,5 @@ reason = "no register has writable bits above bit 23"
 
 # SYNTHESIS
 [[retimed]]
-registers = ["u_accumulator.*", "u_interp_a.*", "u_interp_b.*", "u_estimator.product", "u_estimator.fraction", "u_estimator.block_rate_triple", "u_squarer.g_lane*", "u_window.stage_good", "u_window.tap_valid_a", "u_window.tap_valid_b", "u_symbol_out.m_axis_tdata"]
+registers = ["u_accumulator.*", "u_interp_a.*", "u_interp_b.*", "u_estimator.product", "u_estimator.fraction", "u_estimator.symbol_rate_triple", "u_squarer.g_lane*", "u_window.stage_good", "u_window.tap_valid_a", "u_window.tap_valid_b", "u_symbol_out.m_axis_tdata"]
 reason = "synthesis drops register bits that are constant or never read and merges equal ones in these pipelines (opt_dff, wreduce), so they have no partner bit by bit and are compared over random runs"
