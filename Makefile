@@ -373,7 +373,7 @@ else
 ECO_ROUTE_START = eco_capture
 endif
 
-$(STAMPS)/eco_route: $(BUILD)/$(ECO_ROUTE_START).odb flow/eco_route.tcl FORCE
+$(STAMPS)/eco_route: $(BUILD)/$(ECO_ROUTE_START).odb flow/eco_route.tcl flow/route_retry.tcl FORCE
 	$(call stamp,THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER)
 
 $(BUILD)/eco.odb: $(STAMPS)/eco_route | $(LIBRARIES)
@@ -637,7 +637,7 @@ $(foreach mode,$(MODES),$(eval $(call revb_hold_stage,delay,$(mode),revb_delay.t
 
 # The incremental route, antenna repair, fill and the final database; then the wires of every
 # net that was not rerouted or removed are compared with the start's.
-$(REVB_STAMPS)/route: $(REVB)/delay_capture.odb flow/revb_route.tcl flow/revb_edit.tcl FORCE
+$(REVB_STAMPS)/route: $(REVB)/delay_capture.odb flow/revb_route.tcl flow/revb_edit.tcl flow/route_retry.tcl FORCE
 	$(call stamp,THREADS VT_FLAVORS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER)
 
 $(REVB)/final.odb: $(REVB_STAMPS)/route | $(LIBRARIES)
