@@ -14,10 +14,18 @@ estimates.
 RTL and verification
 --------------------
 
-The RTL was frozen at commit 7d5250a (rtl/ and design.json). One change followed, at 329a522.
-It removed the accumulator's lower load candidate ``pos - R``, because no legal input reaches it
-(review finding F-1, run lower-candidate). A later RTL change needs its reason in its commit
-message (a report, a review finding or a failing test) and a record in runs/.
+The RTL was frozen at commit 7d5250a (rtl/ and design.json). Three changes followed:
+
+- 329a522 removed the accumulator's lower load candidate ``pos - R``, because no legal input
+  reaches it (review finding F-1, run lower-candidate).
+- 26099ed holds ``SLIPS`` at 0 across a sample-domain reset or BIST run, so that a read never
+  decodes a mix of old and cleared Gray bits (slips-1).
+- 8a140df to 86697cf add the phase estimator's residual-turn loop, so that the estimate does not
+  lag when ``RATE`` is only the nominal ratio, within 400 ppm (design review, residual turn; run
+  estimator-1). 1047142 registers the output angle's shift one step early, for setup (layout-2).
+
+A later RTL change needs its reason in its commit message (a report, a review finding or a
+failing test) and a record in runs/.
 
 The following work is closed for all releases:
 

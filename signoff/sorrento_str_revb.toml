@@ -21,10 +21,10 @@ gds = "$layout.gds"
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M8", "M9"]
-except = ["output126", "output137", "_79872_", "_79743_", "_44880_", "_44866_", "_79871_",
-    "_79741_", "_79742_", "_44869_", "_44870_", "_44879_", "_44858_", "_44859_", "_44865_",
-    "_44868_", "_44874_", "_44877_", "_44878_", "_44857_", "_44864_", "_44867_", "_45363_",
-    "_44856_", "_45322_", "_45294_"]
+except = ["output126", "output137", "_83306_", "_83177_", "_46719_", "_46705_", "_83305_",
+    "_83175_", "_83176_", "_46709_", "_46718_", "_46699_", "_46704_", "_46708_", "_46713_",
+    "_46716_", "_46717_", "_46698_", "_46703_", "_46707_", "_47184_", "_46697_", "_46706_",
+    "_46696_", "_47143_", "_47115_"]
 reason = "the gates that revision B's patch leaves without loads, removed by the ECO stage: the old read-data logic of apb_prdata[0] and [1] with their two output buffers, and the old next-state logic of u_tap.data_shift[28] and [29] (build/revb/reports/removed_cells.txt lists them in the order of removal)"
 
 # REVISION B'S TARGETS
