@@ -2,7 +2,7 @@
 # Every net keeps its wire or its guide, and the nets that the edits left without a wire are
 # routed. If the router stops on a pin without an access point (DRT-1231) on a net that the
 # edits did not touch, the wires of that cell's nets are taken off too and the route runs again.
-# Then antenna repair, fill, and the final database, DEF and netlist.
+# Then antenna repair, fill in the gaps, and the final database, DEF and netlist.
 read_db $::env(IN_DB)
 source flow/platform.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -25,12 +25,6 @@ proc unrouted {} {
     return $names
 }
 
-# FILL
-# The release was routed before its fill went in, and with the fill in place the router flags
-# spacing at fixed places between clock wires and the fill cells' rails, which no reroute
-# clears (layout-2). The fill comes out here and goes back in after the route.
-remove_fillers
-
 set routes [unrouted]
 note "nets to route: [llength $routes]"
 
@@ -49,7 +43,9 @@ if {[repair_antennas]} {
 }
 check_antennas
 
-# FILL AGAIN
+# FILL
+# The gaps that the edits left get fill of their own name, so that the start database's fill
+# cells keep theirs.
 set fillers {}
 foreach vt $::env(VT_FLAVORS) {
     set tag [string range $vt 0 end-2]

@@ -29,17 +29,17 @@ reason = "the gates that revision B's patch leaves without loads, removed by the
 
 # REVISION B'S TARGETS
 # No cell of release 1.1 moves; the cells added, removed, resized and rerouted are those that the
-# patch and the hold fix need, as derived in the run record from the stage's logs before sign-off
-# (signoff-4): 98 cone cells and 36 delay cells added; 26 gates left without loads removed; 229
-# threshold swaps; 232 nets routed, 67 reworked by the router and 24 removed. Hold at FF at least
-# 5 ps.
+# patch and the hold fix need, as the ECO stage's logs of layout-2 gave them before sign-off: 95
+# cone cells added and no delay cell; 26 gates left without loads removed; 238 threshold swaps;
+# 166 nets routed (5 of them by the retry after DRT-1231), 59 reworked by the router and 24
+# removed. Hold at FF at least 5 ps.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 134
+max = 95
 
 [[goal]]
 figure = "cells_removed"
@@ -47,11 +47,11 @@ max = 26
 
 [[goal]]
 figure = "cells_resized"
-max = 229
+max = 238
 
 [[goal]]
 figure = "nets_rerouted"
-max = 323
+max = 249
 
 [[goal]]
 figure = "hold_slack_ns"
