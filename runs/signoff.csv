@@ -31,16 +31,16 @@ sorrento_str_1250,timed_endpoints,52487
 sorrento_str_1250,wire_length_um,174037
 sorrento_str_revb,bench_cycles,8585
 sorrento_str_revb,bench_samples_per_cycle,4
-sorrento_str_revb,cell_area_um2,6485.71
+sorrento_str_revb,cell_area_um2,6729.06
 sorrento_str_revb,core_area_um2,13119.7
 sorrento_str_revb,die_area_um2,14192.8
-sorrento_str_revb,excepted_endpoints,291
+sorrento_str_revb,excepted_endpoints,296
 sorrento_str_revb,exceptions,15
-sorrento_str_revb,hold_slack_ns,0.006196
+sorrento_str_revb,hold_slack_ns,0.007395
 sorrento_str_revb,max_delays_ns,0.909
 sorrento_str_revb,period_ns,0.909
-sorrento_str_revb,power_mw,67.7022
-sorrento_str_revb,setup_slack_ns,0.074151
-sorrento_str_revb,synth_cells,45668
-sorrento_str_revb,timed_endpoints,50663
-sorrento_str_revb,wire_length_um,167242
+sorrento_str_revb,power_mw,67.8144
+sorrento_str_revb,setup_slack_ns,0.044343
+sorrento_str_revb,synth_cells,47506
+sorrento_str_revb,timed_endpoints,52494
+sorrento_str_revb,wire_length_um,173333
