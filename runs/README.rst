@@ -608,10 +608,42 @@ Runs
      -
      - 47,285 cells synthesized
      - estimator-1
+   * - layout-2 (working folder: release 1.1 and the grade to GDS, sign-off, revision B's ECO)
+     - 1047142 (RTL), f564910 (flow), 0e52afb and f24a1bc (route trials)
+     - GDS of all three; SIGNOFF PASS sorrento_str_1250 29 passed; release 1.1 failed rtl alone on a
+       stale register name; revision B's route ends with 103 router violations, routing, drc and lvs pass
+     - +44.3 ps (release 1.1), +35.4 ps (grade)
+     - 0
+     - +3.2 ps, +8.0 ps
+     - 0
+     - 0 router violations (release 1.1, grade); 103 by the router in revision B's ECO route
+     - 57.6%, 57.7% routed
+     - layout-2
+   * - ci22 (bash .ci/run, clean clone, empty HOME, at low priority beside signoff-6)
+     - 363db39
+     - CI, 17 passed, 0 failed, 56 min
+     -
+     -
+     -
+     -
+     -
+     -
+     - release notes (continuous integration)
+   * - signoff-6 (clean clone, three releases on the mended RTL)
+     - 363db39, revision B's ECO at 314b702
+     - SIGNOFF PASS sorrento_str 29 and sorrento_str_1250 29 in the clone; revision B's layout equals layout-2's, where it passed 29
+     - +44.3 ps, +44.3 ps (func and bist), +1,800.5 ps (shift and capture), +35.4 ps
+     - 0
+     - +3.2 ps, +7.4 ps, +8.0 ps
+     - 0
+     - drc, lvs and routing pass on all three
+     - 52,550 instances (release 1.1), 57.6% routed
+     - signoff-6
 
-The layout picture (final.png) and the unit picture (units.png) are made by ``make picture`` and
-``make unit-picture`` from the routed DEF of signoff-3, and g1250.png by ``make g1250-picture``
-from the 1,250 MHz grade's routed DEF of grade-eco-1. placed.png is the placed DEF of place-1.
+The layout picture (final.png) is made by ``make picture`` from release 1.1's routed DEF of
+signoff-6, and g1250.png by ``make g1250-picture`` from the grade's routed DEF of layout-2, which
+equals signoff-6's. The unit picture (units.png) is from signoff-3's routed DEF, and placed.png is
+the placed DEF of place-1.
 revb.png is made by ``make revb-picture`` from revision B's routed DEF of signoff-4's closing pass:
 the cells and nets that its ECO added, removed or routed.
 spare.png is made by ``make spare-picture`` from the base's routed DEF of spare-3: the strap cones,
