@@ -150,8 +150,8 @@ to 31. The block is settled when the count is above 2^ks. For each block:
    t = 32768 - t if sr < 0, t = 65536 - t if si < 0, and a = t mod 65536.
    Output angle: with p = (o + (u << 8)) mod 2^24 and e = wrap24((a << 8) - p),
    o = (p + (e >>> s)) mod 2^24, where s = k in a settled block above k = 4 and 0 otherwise or on
-   the first block after a clear (so o = a << 8 there). Above k = 4, a block with a gap leaves
-   o = p.
+   the first block after a clear (so o = a << 8 there). Above k = 4, a block with a gap, other
+   than the first after a clear, leaves o = p.
 5. Timing fraction F = (c + (phi >>> 9) - (o >> 8)) mod 65536, the first symbol's position in the block
    as a fraction of a symbol. The line drifts against the fixed quarter-rate reference through the
    block, so the phase of the block sum belongs to its middle: the half-block turn c + (phi >>> 9)
@@ -160,8 +160,8 @@ to 31. The block is settled when the count is above 2^ks. For each block:
    from -3 to just over 1. The 3 samples are the prefilter delay.
 7. The packet for block n is (pos, rs, valid). valid is the block's ``ENABLE``, and the position
    of an invalid packet is never used.
-8. Residual turn. If the block is settled, the state is nonzero and the previous block's a is
-   known, the pull m = wrap16(a - a_prev - u) is added as
+8. Residual turn. If the block is settled, the state is nonzero and the previous block was
+   enabled and its state nonzero, the pull m = wrap16(a - a_prev - u) is added as
    phi = sat(phi + ((m << 8) >>> max(k + 2, 6))), where sat limits to -2^19 and 2^19 - 1.
 
 The block sums turn by the true angle psi + rho every block, where rho = 256 (1/R_true - 1/R) turn
