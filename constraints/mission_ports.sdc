@@ -52,7 +52,8 @@ set_false_path -hold -from $resets
 # synchronized handshake, so each path is bounded to one clk_smp period.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks {pclk tck}] -to [get_clocks clk_smp]
 # clk_smp reaches pclk and tck only through synchronizers and flags read after a synchronized
-# done, so each path is bounded to one clk_smp period. The slip count's Gray bits change one at a
+# done, so each path is bounded to one clk_smp period. A reset lowers done and leaves the BIST
+# fail flags, so they hold while the synchronized done still reads high. The slip count's Gray bits change one at a
 # time, except 16 cycles after a reset, while a slip reset flag that leads and trails that change
 # by 14.5 ns holds SLIPS at 0.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks {pclk tck}]

@@ -459,16 +459,17 @@ rst_smp_n, presetn and trst_n are active low and asynchronous at the port.
 A reset of one domain alone does the following.
 
 rst_smp_n
-   Every clk_smp register returns to its reset value. Word numbering restarts, so the first word
-   taken after reset is word 0, and symbols in flight are lost. ``m_axis`` still registers beats
-   at the first two rising clk_smp edges after rst_smp_n falls, and is zero from the third. The
-   slip count's Gray register is the exception: it keeps the old count through the reset and is
-   cleared 16 cycles after it (see Crossings). BIST done and fail flags are
-   cleared. The request level from the TAP is taken as the new edge history, so a request made
-   before or during the reset does not start BIST. The clk_smp side of the configuration crossing
-   returns to idle with ``ENABLE`` low, and the APB side, which sees the reset state through a
-   synchronizer, sends the whole configuration again once the reset has ended. It is applied at
-   block 1 at the specified clock rates (the transfer takes under 30 clk_smp cycles).
+   Every clk_smp register but two returns to its reset value. Word numbering restarts, so the
+   first word taken after reset is word 0, and symbols in flight are lost. ``m_axis`` still
+   registers beats at the first two rising clk_smp edges after rst_smp_n falls, and is zero from
+   the third. The slip count's Gray register keeps the old count through the reset and is cleared
+   16 cycles after it (see Crossings). The BIST fail flags keep their values until the next BIST
+   start, while running and done are cleared, so the status reads them as zero. The request level
+   from the TAP is taken as the new edge history, so a request made before or during the reset
+   does not start BIST. The clk_smp side of the configuration crossing returns to idle with
+   ``ENABLE`` low, and the APB side, which sees the reset state through a synchronizer, sends the
+   whole configuration again once the reset has ended. It is applied at block 1 at the specified
+   clock rates (the transfer takes under 30 clk_smp cycles).
 
 presetn
    Every pclk register returns to its reset value, including ``RATE``, ``GAIN`` and ``CTRL``. The
@@ -541,7 +542,10 @@ Crossings
      - tck
      - BIST running, done, fail flags
      - running and done synchronized; fail flags read only while done is high, when they are
-       static
+       static. A reset lowers done alone and leaves the fail flags, so they stay static while the
+       synchronized done still reads high. A start clears them with done, but it follows the
+       Update-IR of BIST_RUN by a few clk_smp cycles, and the next BIST_STATUS capture needs the
+       instruction loaded again, at least ten tck cycles later
 
 In func and bist every crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of at
 most 909 ps, with ``set_false_path -hold``.

@@ -149,15 +149,18 @@ module str_mbist (
     always_ff @(posedge engine_clk) begin
         if (reset || start) begin
             done <= 1'b0;
-            fail <= '0;
-        end else begin
-            if (compare_valid[2]) begin
-                fail <= fail | mismatch;
-            end
+        end else if (compare_final[2]) begin
+            done <= 1'b1;
+        end
+    end
 
-            if (compare_final[2]) begin
-                done <= 1'b1;
-            end
+    // A reset leaves the fail flags alone, because the TAP still trusts them for two tck edges
+    // after done falls. They read zero while done is low and are cleared at the next start.
+    always_ff @(posedge engine_clk) begin
+        if (start) begin
+            fail <= '0;
+        end else if (!reset && compare_valid[2]) begin
+            fail <= fail | mismatch;
         end
     end
 

@@ -44,7 +44,7 @@ reason = "shadow registers are held while the synchronized request is high, and 
 scheme = "qualified"
 from = ["u_mbist.fail[*]_reg"]
 to = ["u_tap.data_shift[*]_reg"]
-reason = "the fail flags stop changing before done is raised, and the TAP status passes them only while its synchronized done flag is high"
+reason = "the fail flags stop changing before done is raised, and the TAP status passes them only while its synchronized done flag is high. A reset lowers done and leaves the flags, and the start that clears them follows the Update-IR of BIST_RUN, at least ten tck cycles before the next capture of BIST_STATUS"
 
 # STRUCTURE
 [[allow]]

@@ -241,15 +241,26 @@ module mbist_tb;
         expect_state("restart", 1'b1, 1'b0, 12'd0);
         run_to_end("restarted run");
 
-        // Reset clears the result
+        // Reset lowers done and keeps the fail flags
         reset = 1'b1;
         cycles(4);
         reset = 1'b0;
         cycles(2);
-        expect_state("reset after run", 1'b0, 1'b0, 12'd0);
+        expect_state("reset after run", 1'b0, 1'b0, expected_fail);
         cycles(120);
 
-        if (restart_errors != 0 || restart_checks != 2) begin
+        // The next start clears them
+        request = 1'b0;
+        cycles(5);
+        request = 1'b1;
+        cycles(3);
+        active_cycles = 0;
+        cycles(1);
+        expect_state("start after reset", 1'b1, 1'b0, 12'd0);
+        run_to_end("run after reset");
+        cycles(120);
+
+        if (restart_errors != 0 || restart_checks != 3) begin
             $display("MBIST error: %0d restart errors in %0d checks", restart_errors, restart_checks);
             errors++;
         end
