@@ -132,8 +132,8 @@ The release notes list the other open items and the behaviour noticed in the run
 The test command is `bash .ci/run`. It needs the EDA tools and `signoff` on the machine, and
 installs make, Python 3, gzip, coreutils, GNU patch, numpy and pytest when they are missing. It
 runs the model checks, compares the vectors and the coefficient table with their generators, and
-runs the BIST harness against a stuck bit, the four-state reset check on the RTL and the `SLIPS`
-crossing simulation. It then runs
+runs the BIST harness against a stuck bit, the four-state reset check on the RTL, the `SLIPS`
+crossing simulation and the `BIST_STATUS` simulation across a sample-domain reset. It then runs
 the sign-off tool's lock, design, bench, coverage and mutant checks in the background beside the
 flow through placement with the scan stitch, followed by the early sign-off on the placed
 database and the floorplan and scan chain checks. Revision B's lock, design and bench are run on
@@ -192,6 +192,7 @@ and the records are in runs/. Timing across a hierarchy does not apply, because 
 | scan shift | `make check-scan-shift` | a pattern shifted through every chain of the routed netlist in Icarus |
 | four-state reset | `make check-x-rtl`, `make check-x` | no control output unknown after reset, on the RTL and the routed netlist in Icarus |
 | `SLIPS` crossing | `make -C tests/slips test` | every `SLIPS` read across 1,500 resets and BIST-length resets is the old count or 0, with the Gray bits reaching their synchronizers up to 900 ps apart and some taken one pclk edge late, on the RTL in Icarus |
+| BIST status across a reset | `make -C tests/bist_status test` | after a BIST run that finds macro 7 failing (bit 13 stuck at 1), every `BIST_STATUS` capture with rst_smp_n falling 0 to 60 ns before it, in 0.4 ns steps, reads the old status 0x0202 or 0, on the RTL top in Verilator |
 | clocks | `make check-clocks`, and in `make cts` | clk_smp insertion and skew to every flop and SRAM, func and bist, SS and FF, on the routed layout with extracted parasitics and on the tree stage's database with placement parasitics |
 | power sources | `make check-power-sources` | the committed bump feed points equal the grid stage's |
 | hand-off views | `make check-views` | abstract size, pins, sides and layers against the routed DEF, each corner's model against the flat layout's port timing and the port budgets, each flat SDC against its source set |
