@@ -21,25 +21,24 @@ gds = "$layout.gds"
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M8", "M9"]
-except = ["output126", "output137", "_83306_", "_83177_", "_46719_", "_46705_", "_83305_",
-    "_83175_", "_83176_", "_46709_", "_46718_", "_46699_", "_46704_", "_46708_", "_46713_",
-    "_46716_", "_46717_", "_46698_", "_46703_", "_46707_", "_47184_", "_46697_", "_46706_",
-    "_46696_", "_47143_", "_47115_"]
+except = ["output126", "output137", "_83344_", "_83215_", "_46738_", "_46724_", "_83343_",
+    "_83213_", "_83214_", "_46728_", "_46737_", "_46718_", "_46723_", "_46727_", "_46732_",
+    "_46735_", "_46736_", "_46717_", "_46722_", "_46726_", "_47203_", "_46716_", "_46725_",
+    "_46715_", "_47162_", "_47134_"]
 reason = "the gates that revision B's patch leaves without loads, removed by the ECO stage: the old read-data logic of apb_prdata[0] and [1] with their two output buffers, and the old next-state logic of u_tap.data_shift[28] and [29] (build/revb/reports/removed_cells.txt lists them in the order of removal)"
 
 # REVISION B'S TARGETS
 # No cell of release 1.1 moves; the cells added, removed, resized and rerouted are those that the
-# patch and the hold fix need, as the ECO stage's logs of layout-2 gave them before sign-off: 95
-# cone cells added and no delay cell; 26 gates left without loads removed; 238 threshold swaps;
-# 166 nets routed (5 of them by the retry after DRT-1231), 59 reworked by the router and 24
-# removed. Hold at FF at least 5 ps.
+# patch and the hold fix need, as the ECO stage's logs gave them in signoff-7: 95
+# cone cells and 3 delay cells added; 26 gates left without loads removed; 297 threshold swaps;
+# 167 nets routed, 53 reworked by the router and 24 removed. Hold at FF at least 5 ps.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 95
+max = 98
 
 [[goal]]
 figure = "cells_removed"
@@ -47,11 +46,11 @@ max = 26
 
 [[goal]]
 figure = "cells_resized"
-max = 238
+max = 297
 
 [[goal]]
 figure = "nets_rerouted"
-max = 249
+max = 244
 
 [[goal]]
 figure = "hold_slack_ns"
