@@ -4,7 +4,7 @@ Sorrento-STR integration notes
 The chip places four Sorrento-STR slices, one per carrier, each fed by its own channelizer output
 and feeding its own equalizer. A slice is one flat block of 168.48 x 84.24 um with twelve SRAMs,
 and everything the chip needs from it is in the hand-off views below. The ports and registers are
-in the Sorrento-STR interface. Figures name the run that made them: signoff-6 is the signed-off
+in the Sorrento-STR interface. Figures name the run that made them: signoff-7 is the signed-off
 layout of each release with its views and their read-back, and views-1 is the first read-back, on
 the layout of signoff-1. Figures that rest on the SRAM's typical-only model are marked as
 estimates.
@@ -22,7 +22,8 @@ Hand-off views
 database into build/revb/views by ``make revb-checks``, which reads them back too. Its outline,
 pins, macros, grid, clock tree and scan chains are release 1.1's; only the netlist, the SPEF, the
 GDS and the timing models differ, by the patch and the hold cells, and the chain table names the
-new threshold flavor of the 225 scan flops that the hold repair swapped, in the same order.
+new threshold flavor of the 295 scan flops that the hold repair swapped, in the same order
+(signoff-7).
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +77,7 @@ The block is placed R0 only, because the bump sites below are tied to its origin
 not on the bump pitch. Signal pins are on M4 (west and east edges) and M5 (south edge). Signals
 route on M2 to M7, and M8 and M9 carry only the supply straps, 2 um wide at a 5 um pitch with VDD
 and VSS alternating. M6 and M7 carry dense straps (2.7 um pitch), so little room is left there for
-chip routing over the slice. The table is generated from the routed DEF (signoff-6), and every
+chip routing over the slice. The table is generated from the routed DEF (signoff-7), and every
 release has the same pins.
 
 .. include:: pin_map.rst
@@ -110,14 +111,14 @@ odd step would put VSS bumps on the slice's VDD sites.
 Power and IR drop
 -----------------
 
-At the workload, a slice draws 67.8 mW at SS, of which 51.5 mW is the twelve SRAMs (signoff-6,
+At the workload, a slice draws 67.9 mW at SS, of which 51.5 mW is the twelve SRAMs (signoff-7,
 estimate). That is about 108 mA per slice at 0.63 V, or 36 mA per VDD bump if the three share it
 evenly, and 271 mW for the four slices. The SRAM share rests on the typical-only model, with the
 1.2 mW per SRAM of the requirements added to the macro's own Liberty power, so each counts as
 4.29 mW.
 
-The static drop inside the slice, from the bump squares to the cells, is 1.84% of the supply on VSS and 1.71% on VDD (11.6 mV) at that power
-(signoff-6, estimate). The specification's 2.4% is the slice's share of the drop. The chip's own
+The static drop inside the slice, from the bump squares to the cells, is 1.92% of the supply on VSS and 1.83% on VDD (12.1 mV) at that power
+(signoff-7, estimate). The specification's 2.4% is the slice's share of the drop. The chip's own
 drop, from the package to the bump squares, adds to it, so the chip must keep the supply at every
 bump site within its total budget less 2.4%. The points that the slice does not use today are not
 for the chip to spend, because the figure moves with the final SRAM model.
@@ -128,7 +129,7 @@ Clocks
 clk_smp enters at the centre of the south edge. The chip balances each slice against its
 channelizer and equalizer, so the sample and symbol buses cross without retiming. The insertion
 delay of clk_smp to every flop and SRAM, with the BUFx4_ASAP7_75t_R driver and the derates of the
-sign-off, is as follows (signoff-6):
+sign-off, is as follows (signoff-7):
 
 .. list-table::
    :header-rows: 1
@@ -137,22 +138,22 @@ sign-off, is as follows (signoff-6):
      - insertion, first to last register
      - mean arrival at the registers
    * - SS
-     - 249.9 to 279.6 ps
-     - 245.1 ps
+     - 248.5 to 282.1 ps
+     - 245.4 ps
    * - TT
      - not measured
-     - 179.5 ps
+     - 179.7 ps
    * - FF
-     - 144.6 to 161.7 ps
-     - 142.6 ps
+     - 144.7 to 164.2 ps
+     - 142.8 ps
 
-The range is the project's clock check over the 5,571 flops and SRAMs with extracted
-parasitics and the late derate: 29.8 ps of skew at SS and 17.1 ps at FF, against the
+The range is the project's clock check over the 5,570 flops and SRAMs with extracted
+parasitics and the late derate: 33.7 ps of skew at SS and 19.5 ps at FF, against the
 specification's 80 ps. The mean is sign-off's clock arrival figure.
 
 The chip balances against the mean arrival, because the port budgets count from it. pclk and tck
-arrive at their registers at 68.3 ps and 72.9 ps at SS, and 39.5 ps and 42.5 ps at FF
-(signoff-6). The three clocks are asynchronous to one another. In the scan modes the tester
+arrive at their registers at 69.0 ps and 71.1 ps at SS, and 40.1 ps and 41.4 ps at FF
+(signoff-7). The three clocks are asynchronous to one another. In the scan modes the tester
 drives all three at 10 ns as one group.
 
 Port budgets and the timing model
@@ -215,7 +216,7 @@ and SPEF with the slice's SDC, or from the figures below.
 
 The read-back places the slice as a macro in a one-instance top, from the abstract and each
 corner's model, and times every port against its budget from the register pin the SDC counts
-from. It compares each slack with the flat layout's under the same conditions (signoff-6).
+from. It compares each slack with the flat layout's under the same conditions (signoff-7).
 
 .. list-table::
    :header-rows: 1
@@ -225,23 +226,23 @@ from. It compares each slack with the flat layout's under the same conditions (s
      - m_axis setup, hold (flat)
      - model against flat layout
    * - SS
-     - +174.5 ps, +69.4 ps
-     - +377.4 ps, +101.4 ps
-     - inputs within 0.01 ps, outputs up to 3.5 ps pessimistic
+     - +244.8 ps, +71.2 ps
+     - +374.6 ps, +109.1 ps
+     - inputs within 0.01 ps, outputs up to 5.9 ps pessimistic
    * - TT
-     - +274.3 ps, +41.3 ps
-     - +421.9 ps, +66.8 ps
-     - inputs within 0.01 ps, outputs up to 2.3 ps pessimistic
+     - +321.8 ps, +42.3 ps
+     - +420.8 ps, +70.9 ps
+     - inputs within 0.01 ps, outputs up to 4.1 ps pessimistic
    * - FF
-     - +325.1 ps, +25.3 ps
-     - +446.9 ps, +46.3 ps
-     - inputs within 0.01 ps, outputs up to 1.5 ps pessimistic
+     - +353.2 ps, +28.2 ps
+     - +447.3 ps, +48.5 ps
+     - inputs within 0.01 ps, outputs up to 3.0 ps pessimistic
 
 These slacks are nominal, with no derate, so they sit above the sign-off's. A clock-to-output arc
 reads the output buffer's table at the port load as if no wire lay between them, so the model
 comes out slightly late. Its late-only arcs put hold at the chip above the flat figure by up to
-209 ps at SS and 99 ps at FF, most on the APB outputs. On the worst m_axis port of each group the
-gap is 14.9 to 16.9 ps at SS and 7.6 to 8.4 ps at FF (signoff-6).
+181 ps at SS and 94 ps at FF, most on the APB outputs. On the worst m_axis port of each group the
+gap is 15.0 to 17.8 ps at SS and 7.6 to 8.8 ps at FF (signoff-7).
 
 The three resets have no budget. The SDC bounds rst_smp_n, presetn and trst_n to one clk_smp
 period from the port, and the read-back does not judge their arcs.
@@ -281,8 +282,8 @@ Each slice has 16 scan chains from scan_in[i] to scan_out[i], one TAP and one BI
 twelve SRAMs.
 
 - Each chain holds 356 or 357 flops and starts in clk_smp. Chains invert, since the scan flops
-  have only QN. Seven DLLx1 lockup latches sit inside the slice where a chain passes into pclk or
-  tck, and chains 4 to 9 end in a pclk or tck flop (signoff-6). Each chain's scan_in and scan_out
+  have only QN. Six DLLx1 lockup latches sit inside the slice where a chain passes into pclk or
+  tck, and chains 4 to 8 end in a pclk or tck flop (signoff-7). Each chain's scan_in and scan_out
   sit together in its own slot of the south edge (pin map above).
 - scan_out is low while test_mode is low, and tdo is low while test_mode is high.
 - test_mode and scan_en may be shared by the four slices.
@@ -291,7 +292,7 @@ twelve SRAMs.
 
 The slice supports both ways of joining the four slices' 64 chains. Side by side, each slice's chains go
 to their own tester channels, directly or through a chip-level multiplexer. Concatenated, chain i
-of one slice feeds chain i of the next, giving 16 chains of up to 1,428 flops. A joint after chains 4 to 9
+of one slice feeds chain i of the next, giving 16 chains of up to 1,428 flops. A joint after chains 4 to 8
 then passes from pclk or tck into the next slice's clk_smp and needs a lockup latch
 at the chip. Hold at every joint is the chip's to close, since the slice times scan_in and
 scan_out with a minimum delay of zero.
@@ -329,7 +330,7 @@ arrival at the slice's registers, and the slice takes the rest of the 800 ps. AP
 keep 2.5 ns, 8 ns and 5 ns. Margins at the ports are quoted from the grade's sign-off timing, not
 from the read-back of its timing models, which has no derates and no port driver.
 
-The least margins at the ports, from the sign-off timing of run signoff-6 in func (setup at SS
+The least margins at the ports, from the sign-off timing of run signoff-7 in func (setup at SS
 with 5% OCV and 27 ps uncertainty, hold at FF with 8 ps), as ``make port-margins`` reads them:
 
 .. list-table::
@@ -340,34 +341,34 @@ with 5% OCV and 27 ps uncertainty, hold at FF with 8 ps), as ``make port-margins
      - hold at FF
      - revision B, setup and hold
    * - s_axis inputs (410 ps outside)
-     - +66.2 ps (s_axis_tvalid)
-     - +15.5 ps
-     - +127.4 ps, +13.7 ps
+     - +65.9 ps (s_axis_tvalid)
+     - +11.4 ps
+     - +203.4 ps, +12.4 ps
    * - m_axis outputs (365 ps outside)
-     - +256.7 ps (m_axis_tdata[20])
-     - +43.3 ps
-     - +354.2 ps, +45.8 ps
+     - +269.6 ps (m_axis_tkeep[3])
+     - +41.3 ps
+     - +362.3 ps, +48.6 ps
    * - APB inputs (2.5 ns)
-     - +2,178.5 ps
-     - +8.3 ps
-     - +2,165.1 ps, +8.5 ps
+     - +2,179.7 ps
+     - +8.2 ps
+     - +2,167.3 ps, +8.0 ps
    * - APB outputs (2.5 ns)
-     - +2,099.8 ps
-     - +49.3 ps
-     - +2,034.3 ps, +50.8 ps
+     - +2,096.2 ps
+     - +48.5 ps
+     - +2,117.8 ps, +51.5 ps
 
-The sample inputs keep 66.2 ps of the 800 ps, so the 410 ps outside the slice is a hard budget
+The sample inputs keep 65.9 ps of the 800 ps, so the 410 ps outside the slice is a hard budget
 for the chip at this grade.
 
 At the workload at 1.25 GHz, a slice of the grade draws 74.9 mW at SS, of which 56.3 mW is the
-twelve SRAMs, with 1.9 mW of leakage (signoff-6, estimate, on the same SRAM model as above):
-about 119 mA per slice at 0.63 V, or 300 mW for four slices. The static drop inside the slice is
-2.15% of the supply on VSS and 1.94% on VDD (13.6 mV, signoff-6, estimate), against the same
+twelve SRAMs, with 1.9 mW of leakage (signoff-7, estimate, on the same SRAM model as above):
+about 119 mA per slice at 0.63 V, or 299 mW for four slices. The static drop inside the slice is
+2.06% of the supply on VSS and 1.95% on VDD (13.0 mV, signoff-7, estimate), against the same
 2.4% share.
 
-clk_smp reaches the grade's flops and SRAMs at 248.3 to 279.5 ps at SS (skew 31.2 ps) and 144.5 to
-162.3 ps at FF (skew 17.8 ps), in func and bist, by the project's clock check with extracted
-parasitics over the 5,569 registers (signoff-6). Sign-off's mean arrival at SS is 246 ps, the
+clk_smp reaches the grade's flops and SRAMs at 244.9 to 275.5 ps at SS (skew 30.6 ps) and 141.4 to
+160.1 ps at FF (skew 18.8 ps), in func and bist, by the project's clock check with extracted
+parasitics over the 5,569 registers (signoff-7). Sign-off's mean arrival at SS is 244 ps, the
 figure the port budgets count from.
 
 The tester runs the grade's memory BIST at 800 ps with 26 clk_smp lines a tck period (tck at

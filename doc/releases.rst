@@ -6,9 +6,10 @@ Sorrento-STR has three signed-off layouts and a fourth release set aside. Releas
 changes two identification constants and raises FF hold, as a functional ECO on release 1.1's
 routed database. Release 1.3 (sorrento_str_1250) is the 1,250 MHz grade of revision B. Release
 1.0 was built but not signed off. The three layouts were first signed off together in run
-signoff-5 on commit 39c47d9. After the estimator's lag off ``RATE`` and the ``SLIPS`` crossing
-were mended in the RTL, all three were built again by the same flow and signed off in run
-signoff-6 (section Rebuild on the mended RTL), and those layouts replace the earlier ones. Their
+signoff-5 on commit 39c47d9. After the estimator's lag off ``RATE``, the ``SLIPS`` crossing and
+the ``BIST_STATUS`` crossing were mended in the RTL, all three were built again by the same flow
+and signed off in run signoff-7 (section Rebuild on the mended RTL), and those layouts replace the
+earlier ones. Their
 figures against the targets are tabled in the README, section Targets and results. Each figure
 below names the run that made it, and the run records are kept in runs/. Figures that rest on the
 SRAMs' typical-only model are marked as estimates.
@@ -16,7 +17,7 @@ SRAMs' typical-only model are marked as estimates.
 RTL and verification
 --------------------
 
-The RTL was frozen at commit 7d5250a (rtl/ and design.json). Three changes followed:
+The RTL was frozen at commit 7d5250a (rtl/ and design.json). Four changes followed:
 
 - 329a522 removed the accumulator's lower load candidate ``pos - R``, because no legal input
   reaches it (review finding F-1, run lower-candidate).
@@ -25,6 +26,9 @@ The RTL was frozen at commit 7d5250a (rtl/ and design.json). Three changes follo
 - 8a140df to 86697cf add the phase estimator's residual-turn loop, so that the estimate does not
   lag when ``RATE`` is only the nominal ratio, within 400 ppm (design review, residual turn; run
   estimator-1). 1047142 registers the output angle's shift one step early, for setup (layout-2).
+- f558220 lets a sample-domain reset lower the BIST done flag and keep the fail flags until the
+  next BIST start, so that ``BIST_STATUS`` never reads done without the fail bits of its run
+  (bist-status-1).
 
 A later RTL change needs its reason in its commit message (a report, a review finding or a
 failing test) and a record in runs/.
@@ -72,7 +76,7 @@ clk_smp skew (118.9 ps at SS against 80 ps, with one SRAM clocked early). Releas
 Release 1.1
 -----------
 
-Release 1.1 was first the layout of run signoff-3, and its layout now is signoff-6's (section
+Release 1.1 was first the layout of run signoff-3, and its layout now is signoff-7's (section
 Rebuild on the mended RTL). On signoff-3 ``signoff run`` gave ``SIGNOFF PASS
 sorrento_str: 28 passed`` with lock in the same run, in all modes at SS, TT and FF. The project's
 checks passed and the pending list was empty. ``signoff run --release`` on the same build gave
@@ -127,7 +131,7 @@ Release 1.2 (revision B)
 ------------------------
 
 Release 1.2 was first the layout of run signoff-4, closing commit 07c6a28, and its layout now is
-signoff-6's (section Rebuild on the mended RTL). On signoff-4 ``signoff run`` gave ``SIGNOFF PASS sorrento_str_revb: 30 passed``, and on the release 1.1
+signoff-7's (section Rebuild on the mended RTL). On signoff-4 ``signoff run`` gave ``SIGNOFF PASS sorrento_str_revb: 30 passed``, and on the release 1.1
 layout rebuilt in the same run it gave ``SIGNOFF PASS sorrento_str: 29 passed``, with a record
 within 2% of signoff-3's. The project's checks passed on both layouts, the chain order was
 unchanged and the pending list was empty. ``signoff run --release`` passed on both configurations
@@ -227,7 +231,7 @@ an 8 ps hold aim in the ECO stage and revision B's delay-cell step after the swa
 vectors run its BIST at 800 ps with 26 clk_smp lines a tck period (20.8 ns). The four-state check
 now loads the SLVT cells as their RVT models, and gives XCHECK PASS on the grade's netlist.
 
-Release 1.3 was first the grade's layout of run signoff-5, and its layout now is signoff-6's
+Release 1.3 was first the grade's layout of run signoff-5, and its layout now is signoff-7's
 (section Rebuild on the mended RTL). Signoff-5 was ``make
 signoff`` on a clean clone of 39c47d9 with the build folder empty, and it built all three
 layouts. It gave ``SIGNOFF PASS sorrento_str_1250: 29 passed`` with lock and record in the same
@@ -253,66 +257,61 @@ chain order. Each timing model is written in a session of its corner, without dr
 Rebuild on the mended RTL
 -------------------------
 
-The RTL changes from 26099ed to 1047142 (section RTL and verification) change every release, so
+The RTL changes from 26099ed to f558220 (section RTL and verification) change every release, so
 release 1.1 was built again from synthesis by its flow, revision B's ECO stage ran again on that
-database, and the grade's flow ran again from revision B's patched copy. No database of the
-earlier layouts was reused. Two flow changes came with them:
+database, and the grade's flow ran again from revision B's patched copy. No database of an
+earlier layout was reused. One flow change came with them. The repair after the tree takes the
+sample inputs' minimum delay 10 ps tighter (SAMPLE_PORT_MARGIN), because on the first layout of
+the residual-turn RTL one sample flop read -0.4 ps of FF hold once extracted, and threshold swaps
+could not slow its RVT path (layout-1).
 
-- The repair after the tree takes the sample inputs' minimum delay 10 ps tighter
-  (SAMPLE_PORT_MARGIN). On the first layout of the new RTL one sample flop read -0.4 ps of FF
-  hold once extracted, and threshold swaps could not slow its RVT path (layout-1).
-- The ECO route takes the wires off every signal net named in the violations it ends with and
-  routes them again, at most twice, and stops the stage if violations remain. Revision B's first
-  route on the new release 1.1 ended with 103 violations and went on to GDS (layout-2).
-
-Run signoff-6 built the three layouts from a clean clone (run record signoff-6). Release 1.1
-and the grade gave ``SIGNOFF PASS sorrento_str: 29 passed`` and ``SIGNOFF PASS sorrento_str_1250:
-29 passed`` there, and passed the project's checks. Revision B's final DEF equals layout-2's, and
-its sign-off in the working folder gave ``SIGNOFF PASS sorrento_str_revb: 29 passed``. Its own
-checks and the chain order comparison were not run on it. The records in runs/signoff.csv were written in the working
-folder by layout-2, whose final DEFs of release 1.1 and the grade equal signoff-6's apart from the
-header, and sign-off's record check held signoff-6 to them. Revision B's ECO route ends with 103
-violations by the router's own count, which sign-off's routing, drc and lvs checks do not find
-(layout-2, open items).
+Run signoff-7 was ``make signoff`` on a clean clone (run record signoff-7). Its first pass built
+the three layouts and failed only revision B's [frozen] and goals checks, which named the gates
+and counts of the previous release 1.1 database. Revision B's exceptions and goals were then taken
+from that pass's ECO stage and the record rows from its sign-off runs (bf3b152), and the second
+pass, which rebuilt nothing, gave ``SIGNOFF PASS sorrento_str: 29 passed``, ``SIGNOFF PASS
+sorrento_str_revb: 30 passed`` and ``SIGNOFF PASS sorrento_str_1250: 29 passed``, with the
+project's checks and the chain order comparison passing. ``signoff run --release`` on the same
+build then passed on all three configurations (29, 30 and 29 passed).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.1, signoff-3 and signoff-6
-     - revision B, signoff-4 and signoff-6
-     - grade, signoff-5 and signoff-6
+     - release 1.1, signoff-3 and signoff-7
+     - revision B, signoff-4 and signoff-7
+     - grade, signoff-5 and signoff-7
    * - setup at SS, func
-     - +72.8 ps, +44.3 ps
-     - +74.2 ps, +44.3 ps (func and bist), +1,800.5 ps (shift and capture)
-     - +26.6 ps, +35.4 ps
+     - +72.8 ps, +57.8 ps
+     - +74.2 ps, +51.3 ps
+     - +26.6 ps, +43.8 ps
    * - hold at FF
-     - +1.6 ps, +3.2 ps
-     - +6.2 ps, +7.4 ps
+     - +1.6 ps, +3.1 ps
+     - +6.2 ps, +7.0 ps
      - +5.9 ps, +8.0 ps
    * - placed cells (taps and macros aside)
-     - 48,129, 50,078
-     - 48,237, 50,147
-     - 48,206, 50,224
+     - 48,129, 50,024
+     - 48,237, 50,096
+     - 48,206, 50,208
    * - routed wire
-     - 166,798 um, 173,065 um
-     - 167,242 um, 173,330 um
-     - 168,255 um, 174,040 um
+     - 166,798 um, 172,942 um
+     - 167,242 um, 173,184 um
+     - 168,255 um, 173,289 um
    * - power at the workload, SS (estimate)
-     - 67.7 mW, 67.8 mW
+     - 67.7 mW, 67.9 mW
      - 67.7 mW, 67.8 mW
      - 74.8 mW, 74.9 mW
    * - static drop, worst rail (estimate)
-     - 1.83%, 1.84%
-     - 1.83%, 1.84% (11.6 mV, VSS), 1.71% (VDD) (estimate)
-     - 2.16%, 2.15%
+     - 1.83%, 1.92%
+     - 1.83%, 1.92%
+     - 2.16%, 2.06%
    * - ECO cells added, removed, resized, nets rerouted
-     - 18 resized, 8 resized
-     - 134, 26, 229, 323; 95, 26, 238, 249
-     - 292 swaps and 13 delay cells; 233 swaps
+     - 18 resized, 5 resized
+     - 134, 26, 229, 323; 98, 26, 297, 241
+     - 292 swaps and 13 delay cells; 214 swaps
 
-The residual-turn loop added about 1,800 cells (45,670 to 47,499 synthesized). The placed
-instances of release 1.1 are 52,550, 5% above the requirements' 50,000 at the fewest
+The residual-turn loop added about 1,800 cells (45,670 to 47,518 synthesized). The placed
+instances of release 1.1 are 52,496, 5% above the requirements' 50,000 at the fewest
 interpolator taps that the plan allows.
 
 Release 1.4 (metal-programmable IDs and spare cells)
@@ -381,7 +380,8 @@ CI (``bash .ci/run``) has grown with the releases. It first ran the function sig
 flow through placement, then added revision B's lock, design and bench on the patched copy, and
 then the grade's flow through placement with its lock, design, early sign-off, floorplan and scan
 chain checks, then the lock, design and bench of release 1.4's base and product, and then the
-``SLIPS`` crossing simulation. Release 1.4's steps left CI when it was set aside.
+``SLIPS`` crossing simulation, and the ``BIST_STATUS`` simulation across a sample-domain reset.
+Release 1.4's steps left CI when it was set aside.
 
 .. list-table::
    :header-rows: 1
@@ -422,12 +422,16 @@ chain checks, then the lock, design and bench of release 1.4's base and product,
      - 363db39
      - 17 passed, 0 failed, 56 min
      - signoff-6's builds
+   * - ci23 (clean clone)
+     - bf3b152
+     - 18 passed, 0 failed, 18 min 25 s
+     - signoff-7's ``--release`` runs
 
 Open items
 ----------
 
-- The grade's sample inputs keep +66.2 ps of setup at SS against the 410 ps budget outside the
-  slice (signoff-6). It passes, with little room. Its hold at FF is +8.0 ps against its goal of
+- The grade's sample inputs keep +65.9 ps of setup at SS against the 410 ps budget outside the
+  slice (signoff-7). It passes, with little room. Its hold at FF is +8.0 ps against its goal of
   +5 ps.
 - The grade's hold after its delay cells is judged in the ECO stage on the routed parasitics
   without the new cells' wires, and the stage's figure is therefore an estimate. Sign-off's
@@ -449,17 +453,16 @@ Open items
   The scan inputs drive nothing before the chains are stitched, although the tool's help says
   that it leaves this question out while chains are unstitched. CI therefore runs the grade's
   early sign-off on its placed database.
-- Revision B's ECO route on the new release 1.1 ends with 103 violations by the router's own
-  count: 98 M1 and M2 spacings between clock trunk wires and the rails, beside clock buffers, and
-  5 M2 shorts between new cone nets and old nets near the APB pins. They sit at the same boxes
-  after every wire in them is routed again and with the fill taken out, and sign-off's routing,
-  drc and lvs checks pass on the layout (layout-2). Sign-off holds non-default-rule nets to the
-  LEF's spacing, so the spacings are most likely the clock trunk's wider rule. Why the router
-  counts them only in the ECO session was not found, and the stage does not read the count.
+- The ECO stage does not read the router's count of violations. On signoff-6's release 1.1,
+  revision B's ECO route ended with 103: M1 and M2 spacings between clock trunk wires and the
+  rails, beside clock buffers, and 5 M2 shorts near the APB pins. They stayed at the same boxes
+  after every wire in them was routed again and with the fill taken out, and sign-off's routing,
+  drc and lvs checks passed on that layout (layout-2). On signoff-7's release 1.1 the same route
+  ended with none. The cause was not found.
 - The ECO route runs the detailed router over the whole block even for a few nets, about 15
   minutes a pass at 7 or 8 threads, and meets DRT-1231 on pins of flops that the stage had not
-  touched (grade-eco-1, layout-2). In signoff-6 the grade's threshold swaps met every endpoint,
-  so its stage added no delay cell and its ECO route had no net to route (signoff-6).
+  touched (grade-eco-1, layout-2). In signoff-7 the grade's threshold swaps met every endpoint,
+  so its stage added no delay cell and its ECO route had no net to route (signoff-7).
 - IDCODE's manufacturer field is 0x000. Release 1.4 puts it in metal straps, and the chip's JEDEC
   code is a later metal stage on its base (integration notes).
 
@@ -474,20 +477,22 @@ These were noticed in the runs and need no change for the signed-off releases.
   the input port s_axis_tdata[26] into u_sample_in.word_data[26]_reg. Its cells are RVT already,
   so the ECO's threshold swaps cannot slow it, and its flop on the west edge is clocked 19 ps
   after the register that the input budget counts from (signoff-3). Revision B puts a delay cell
-  there and reads +6.2 ps (signoff-4). In signoff-6 the repair after the tree takes the sample
-  inputs 10 ps tighter, their hold at FF is +14.4 ps, and the worst FF hold (+3.2 ps) is at an
-  SRAM write-data pin.
+  there and reads +6.2 ps (signoff-4). In signoff-7 the repair after the tree takes the sample
+  inputs 10 ps tighter, their hold at FF is +12.7 ps, and the worst FF hold (+3.1 ps) is inside
+  interpolator B (u_interp_b.middle[0][102]_reg).
 - Release 1.1's ECO stage repairs hold by threshold swaps only, which cannot help a path whose
   cells are all RVT. The input path above stays at +1.5 ps in shift and +1.6 ps in the other
   modes. Revision B's stage adds delay cells there.
 - Revision B's goals for cells added, removed and resized and for nets rerouted were set from the
   ECO stage's logs of signoff-4's first pass, after its ECO and before its sign-off. Its record
-  row comes from signoff-4's second pass (signoff-4). For signoff-6 both came from layout-2.
+  row comes from signoff-4's second pass (signoff-4). In signoff-7 both came from the first pass
+  of ``make signoff``, and the second pass was judged against them.
 - Sign-off does not count fill cells. Revision B's patch took 386 out, and its route put 188 in
-  (signoff-4). On the new release 1.1 it took 350 out.
+  (signoff-4). On signoff-7's release 1.1 it took 356 out and put 137 in.
 - Revision B's stage put delay cells on the D pins of u_smp_reset_sync.stage1_reg and
   u_apb_reset_sync.stage1_reg. Sign-off's crossings group passes on that layout (signoff-4). In
-  signoff-6 its threshold swaps met every endpoint, and it put in no delay cell.
+  signoff-7 it put three: before u_tap.state[0]_reg/D in func, and before the SE pins of
+  u_interp_a.products[0][116]_reg and [0][76]_reg in capture.
 - The flops behind the estimator's tail gate are the latest clk_smp sinks after the route, 8 ps
   after any other branch. The skew at SS is 34.4 ps with them and 26.4 ps without them. The tree
   stage balances on the placement estimate, where that branch sat at the mean, and at global

@@ -639,12 +639,42 @@ Runs
      - drc, lvs and routing pass on all three
      - 52,550 instances (release 1.1), 57.6% routed
      - signoff-6
+   * - bist-status-1 (make -C tests/bist_status test, before and after the mend)
+     - 19283fd's str_mbist.sv, f558220
+     - 101 of 151 captures read 0x0002 before the mend, none after it
+     -
+     -
+     -
+     -
+     -
+     -
+     - bist-status-1
+   * - signoff-7 (make signoff on a clean clone, two passes, then --release)
+     - f558220 (builds), bf3b152 (second pass)
+     - SIGNOFF PASS sorrento_str 29, sorrento_str_revb 30, sorrento_str_1250 29, the same with --release; own checks and chain order pass
+     - +57.8 ps, +51.3 ps, +43.8 ps
+     - 0
+     - +3.1 ps, +7.0 ps, +8.0 ps
+     - 0
+     - drc, lvs and routing pass on all three, 0 router violations
+     - 52,496 instances (release 1.1), 57.6% routed
+     - signoff-7
+   * - ci23 (bash .ci/run, clean clone, empty HOME, beside signoff-7's --release runs)
+     - bf3b152
+     - CI, 18 passed, 0 failed, 18 min 25 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - release notes (continuous integration)
 
 The layout picture (final.png) is made by ``make picture`` from release 1.1's routed DEF of
-signoff-6, and g1250.png by ``make g1250-picture`` from the grade's routed DEF of layout-2, which
-equals signoff-6's. The unit picture (units.png) is from signoff-3's routed DEF, and placed.png is
-the placed DEF of place-1.
-revb.png is made by ``make revb-picture`` from revision B's routed DEF of signoff-4's closing pass:
-the cells and nets that its ECO added, removed or routed.
+signoff-7, and g1250.png by ``make g1250-picture`` from the grade's routed DEF of signoff-7. The
+unit picture (units.png) is from signoff-3's routed DEF, and placed.png is the placed DEF of
+place-1.
+revb.png is made by ``make revb-picture`` from revision B's routed DEF of signoff-7: the cells and
+nets that its ECO added, removed or routed.
 spare.png is made by ``make spare-picture`` from the base's routed DEF of spare-3: the strap cones,
 the ID straps, the spare groups, the delay cells and the nets that the base stage routed.

@@ -11,16 +11,16 @@ Three layouts are signed off, all on the present RTL. Release 1.1 (configuration
 the block at 1.1 GHz. Release 1.2 (revision B, sorrento_str_revb) changes the IDCODE and the APB
 `ID` and raises FF hold, as a functional ECO on release 1.1's routed database. Release 1.3 (the
 1,250 MHz grade, sorrento_str_1250) is revision B hardened a second time with clk_smp at 1.25 GHz.
-The three were built again and signed off in run signoff-6 after two changes to the RTL: the phase
-estimator's residual-turn loop, so that its estimate does not lag when `RATE` is only the nominal
-ratio (up to 400 ppm off), and `SLIPS`, which now reads 0 across a sample-domain reset or BIST run
-instead of a mix of old and cleared bits. The layouts first released under these numbers
-(signoff-5, RTL of 39c47d9) carry both faults and are replaced. Release 1.4, which puts the IDs in
-metal straps and spare cells over the core (base sorrento_str_spare, product sorrento_str_metal),
-is set aside. Its stages run at 25fbca1, on the release 1.1 of that commit, and are outside `make
-signoff` and CI.
+The three were built again from synthesis and signed off in run signoff-7 on the present RTL.
+Against the layouts first released under these numbers (signoff-5, RTL of 39c47d9), it has the
+phase estimator's residual-turn loop, so that the estimate does not lag when `RATE` is only the
+nominal ratio (up to 400 ppm off), and `SLIPS` and `BIST_STATUS` stay coherent across a
+sample-domain reset. Those layouts, and signoff-6's, carry the older RTL and are replaced. Release 1.4,
+which puts the IDs in metal straps and spare cells over the core (base sorrento_str_spare, product
+sorrento_str_metal), is set aside. Its stages run at 25fbca1, on the release 1.1 of that commit,
+and are outside `make signoff` and CI.
 
-<img src="runs/final.png" alt="Routed layout of release 1.1 (signoff-6)" width="600">
+<img src="runs/final.png" alt="Routed layout of release 1.1 (signoff-7)" width="600">
 
 The documents are in doc/. The Sorrento-STR specification gives the data flow, arithmetic,
 buffer schedule, clocks, resets and floorplan, and the Sorrento-STR interface gives the ports,
@@ -32,47 +32,45 @@ release was built, and the open items, are in the Sorrento-STR release notes
 
 ## Targets and results
 
-The figures come from run signoff-6 on a clone of 363db39 with an empty build folder. There make
-built release 1.1 from synthesis to GDS and the grade's flow beside it, and revision B's ECO stage
-on release 1.1's database after the clone was brought to 314b702, whose stage inputs differ from
-363db39's only in two route scripts that were tried and taken back. `signoff run` with all groups
-and the project's checks then ran on release 1.1 and the grade, from the clone, and on revision B
-in the working folder (layout-2), whose final DEF equals the clone's. Release 1.1's and the
-grade's final DEFs equal those of the working-folder build layout-2 apart from the header, and
-runs/signoff.csv holds layout-2's figures, to which sign-off's record check held signoff-6. The
-run records are in runs/. Figures for the SRAMs rest on their typical-only model and are marked
-as estimates.
+The figures come from run signoff-7, `make signoff` on a clone of main with an empty build
+folder and an empty HOME. Its first pass at f558220 built release 1.1 from synthesis to GDS,
+revision B's ECO stage on that database and the grade's flow beside them, and failed only revision
+B's [frozen] and goals checks, which named the old database's gates and counts. At bf3b152, which
+sets them from that ECO stage's logs and holds the record rows of the first pass, the second pass
+rebuilt nothing and passed with every group, the project's checks and the chain order comparison.
+`signoff run --release` then ran on each configuration. The run records are in runs/. Figures for
+the SRAMs rest on their typical-only model and are marked as estimates.
 
 | target | requirement | release 1.1 | release 1.2 (revision B) | release 1.3 (1,250 MHz grade) |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS, lock included | `SIGNOFF PASS sorrento_str: 29 passed` | `SIGNOFF PASS sorrento_str_revb: 29 passed` (layout-2, record written there) | `SIGNOFF PASS sorrento_str_1250: 29 passed` |
+| sign-off | SIGNOFF PASS, lock included | `SIGNOFF PASS sorrento_str: 29 passed` | `SIGNOFF PASS sorrento_str_revb: 30 passed` | `SIGNOFF PASS sorrento_str_1250: 29 passed` |
 | clk_smp period, func and bist | 909 ps, 800 ps for the grade | 909 ps | 909 ps | 800 ps |
 | throughput | 4 samples per clock, sustained | 4.0 (bench_samples_per_cycle) | 4.0 | 4.0 (8,605 cycles) |
 | bench against the model | every run passes | 12 of 12 runs, 17 of 17 items | 12 of 12 runs, 17 of 17 items | 17 of 17 items |
 | bench on gates, BIST from the TAP included | every run passes on the synthesized and final netlists | 24 of 24 items | 24 of 24 items | 24 of 24 items |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30 (87%), 16 of 20 (80%) | 87%, 80% | 87%, 80% |
 | coverage of lines and branches | 90% each | 99.4% of lines, 99.0% of branches | 99.4%, 99.0% | 99.4%, 99.0% |
-| placed instances | about 50,000 | 52,550 (50,078 cells, 2,460 taps, 12 macros), INTERP_TAPS = 6 | 52,619 (50,147 cells) | 52,696 (50,224 cells) |
-| setup at SS with 5% OCV and 27 ps uncertainty | not negative in every mode | +44.3 ps (func and bist), +1,800.6 ps (shift and capture) | +44.3 ps (func and bist), +1,800.5 ps (shift and capture) | +35.4 ps (func and bist), +1,789.2 ps (shift and capture) |
-| setup at SS on the placed database, ideal clocks | grade only, within 5% of the period before the tree | | | +17.7 ps (layout-2) |
-| hold at FF, TT and SS | not negative, and at least +5 ps at FF for revision B and the grade | +3.2 ps at FF, +9.6 ps at TT, +17.3 ps at SS | +7.4 ps at FF (every mode), +11.6 ps at TT, +18.8 ps at SS | +8.0 ps at FF (every mode), +13.4 ps at TT, +22.8 ps at SS |
-| hold repair | | 1,967 buffers after the tree (1,590 in func, 78 in shift, 299 in capture), 8 threshold swaps in the ECO stage | release 1.1's buffers, then 238 swaps and no delay cell in the ECO | 1,996 buffers after the tree (1,660, 65 and 271), 233 swaps and no delay cell in the ECO stage |
-| clk_smp insertion and skew to every flop and SRAM, func and bist, extracted | 350 ps, 80 ps | 249.9 to 279.6 ps, skew 29.8 ps at SS, 144.6 to 161.7 ps, skew 17.1 ps at FF (5,571 sinks) | not measured (revision B's own checks not run) | 248.3 to 279.5 ps, 31.2 ps at SS, 144.5 to 162.3 ps, 17.8 ps at FF |
-| outline and utilization | 2:1 at 54%, die at most 14,193 um2 | 168.48 x 84.24 um (14,193 um2) fixed, 57.6% routed | same outline, not measured | same outline, 57.7% routed |
+| placed instances | about 50,000 | 52,496 (50,024 cells, 2,460 taps, 12 macros), INTERP_TAPS = 6 | 52,568 (50,096 cells) | 52,680 (50,208 cells) |
+| setup at SS with 5% OCV and 27 ps uncertainty | not negative in every mode | +57.8 ps (func), +68.1 ps (bist), +1,797.0 ps (shift and capture) | +51.3 ps (func), +68.0 ps (bist), +1,797.1 ps (shift and capture) | +43.8 ps (func and bist), +1,780.6 ps (shift and capture) |
+| setup at SS on the placed database, ideal clocks | grade only, within 5% of the period before the tree | | | +10.5 ps |
+| hold at FF, TT and SS | not negative, and at least +5 ps at FF for revision B and the grade | +3.1 ps at FF, +8.3 ps at TT, +16.4 ps at SS | +7.0 ps at FF (every mode), +12.6 ps at TT, +20.3 ps at SS | +8.0 ps at FF (every mode), +12.8 ps at TT, +22.1 ps at SS |
+| hold repair | | 1,893 buffers after the tree (1,528 in func, 71 in shift, 294 in capture), 5 threshold swaps in the ECO stage | release 1.1's buffers, then 297 swaps and 3 delay cells in the ECO | 1,991 buffers after the tree (1,624, 74 and 293), 214 swaps and no delay cell in the ECO stage |
+| clk_smp insertion and skew to every flop and SRAM, func and bist, extracted | 350 ps, 80 ps | 248.5 to 282.1 ps, skew 33.7 ps at SS, 144.7 to 164.2 ps, skew 19.5 ps at FF (5,570 sinks) | 249.9 to 281.9 ps, 32.0 ps at SS, 145.8 to 164.0 ps, 18.2 ps at FF | 244.9 to 275.5 ps, 30.6 ps at SS, 141.4 to 160.1 ps, 18.8 ps at FF |
+| outline and utilization | 2:1 at 54%, die at most 14,193 um2 | 168.48 x 84.24 um (14,193 um2) fixed, 57.6% routed | same outline, 57.6% routed | same outline, 57.7% routed |
 | pins and macros | samples west, symbols east, APB and test south | 260 pins in 7 groups as planned, each chain's ports in its own south slot, macros as planned | unchanged, [frozen] counts 0 changes to ports, pins, pin order and outline | release 1.1's pins, pin order and macro places |
 | signal and supply layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, M8 and M9 straps only | the same, M8 and M9 unchanged ([frozen]) | release 1.1's grid, floorplan check passes on the routed layout |
-| SLVT share | at most 35% of cells | 0% (LVT and RVT only) | 0% | 0.3% (174 of 50,224 cells, no flop or latch) |
-| static IR drop | 2.4% at the workload's power | 1.84% (11.6 mV, VSS), 1.71% (VDD) (estimate) | 1.84% (11.6 mV, VSS), 1.71% (VDD) (estimate) | 2.15% (13.6 mV, VSS), 1.94% (VDD) (estimate) |
-| power at the workload, SS | reported | 67.8 mW, 51.5 mW of it SRAM (estimate), 1.9 mW leakage | 67.8 mW (estimate), 1.9 mW leakage | 74.9 mW, 56.3 mW of it SRAM (estimate), 1.9 mW leakage |
-| port margins, setup at SS and hold at FF, func | not negative | s_axis +125.9 ps and +14.4 ps, m_axis +370.0 ps and +45.2 ps | s_axis +127.4 ps and +13.7 ps, m_axis +354.2 ps and +45.8 ps | s_axis +66.2 ps and +15.5 ps, m_axis +256.7 ps and +43.3 ps |
-| scan | 16 chains balanced within one flop, lockups at clock changes | 16 chains of 356 or 357, 7 DLLx1 lockups, shift passes through every chain | the same chains in the same order, shift passes through every chain | release 1.1's chain plan, chain check passes, shift passes through every chain |
-| scan stitch wire | under 3% of routed signal wire | 2.80% (4,841 of 173,065 um) | not measured | 2.83% |
+| SLVT share | at most 35% of cells | 0% (LVT and RVT only) | 0% | 0.1% (36 of 50,208 cells, no flop or latch) |
+| static IR drop | 2.4% at the workload's power | 1.92% (12.1 mV, VSS), 1.83% (VDD) (estimate) | 1.92% (12.1 mV, VSS), 1.83% (VDD) (estimate) | 2.06% (13.0 mV, VSS), 1.95% (VDD) (estimate) |
+| power at the workload, SS | reported | 67.9 mW, 51.5 mW of it SRAM (estimate), 1.9 mW leakage | 67.8 mW (estimate), 1.9 mW leakage | 74.9 mW, 56.3 mW of it SRAM (estimate), 1.9 mW leakage |
+| port margins, setup at SS and hold at FF, func | not negative | s_axis +203.3 ps and +12.7 ps, m_axis +362.8 ps and +48.3 ps | s_axis +203.4 ps and +12.4 ps, m_axis +362.3 ps and +48.6 ps | s_axis +65.9 ps and +11.4 ps, m_axis +269.6 ps and +41.3 ps |
+| scan | 16 chains balanced within one flop, lockups at clock changes | 16 chains of 356 or 357, 6 DLLx1 lockups, shift passes through every chain | the same chains in the same order, shift passes through every chain | release 1.1's chain plan, 5 lockups, chain check passes, shift passes through every chain |
+| scan stitch wire | under 3% of routed signal wire | 2.81% (4,867 of 172,942 um) | 2.81% | 2.78% |
 | four-state reset | no control output unknown after reset | pass on the RTL and the routed netlist | pass on the patched RTL and the routed netlist | pass on the RTL and the routed netlist |
-| routing, DRC, LVS | clean | 0 router violations, 173,065 um, drc and lvs pass | 173,330 um, drc, lvs and routing pass, 103 violations by the router's own count | 174,040 um, drc and lvs pass |
+| routing, DRC, LVS | clean | 0 router violations, 172,942 um, drc and lvs pass | 173,184 um, 0 violations after the ECO route, drc and lvs pass | 173,289 um, drc and lvs pass |
 | equivalence and RTL match | proved | equiv 6 of 6, rtl 7 of 7 | equiv 6 of 6 (against revision B's netlist), rtl 7 of 7 | equiv 6 of 6, rtl 7 of 7 |
 | tester vectors | the flush and BIST sequences of the test description replay on the routed netlist | flush, BIST pass and BIST with one failing macro pass | the same, with IDCODE 0x25352001 read first | the same, BIST at 800 ps with 26 clk_smp lines a tck period |
 | hand-off views | built from the routed database and read back | GDS, abstract, netlist, SPEF, four standalone SDCs, models at SS, TT and FF, read back pass | the same set from the ECO database, read back pass | the same set from the grade's database, read back pass |
-| ECO ([frozen] figures) | no cell moved, no more cells added, removed or rerouted than the patch and the hold fix need | 8 resized, 0 nets rerouted | 95 added, 26 removed, 238 resized, 0 moved, 248 nets rerouted | no [frozen] table |
+| ECO ([frozen] figures) | no cell moved, no more cells added, removed or rerouted than the patch and the hold fix need | 5 resized, 0 nets rerouted | 98 added (95 cone cells, 3 delay cells), 26 removed, 297 resized, 0 moved, 241 nets rerouted | no [frozen] table |
 
 ## Status
 
@@ -80,31 +78,29 @@ Closed:
 
 - The specification, interface, design review, bit-true model and vectors. The RTL was frozen at
   7d5250a and changed after the freeze at 329a522, at 26099ed (`SLIPS` across resets), from
-  8a140df to 86697cf (the residual-turn loop) and at 1047142 (the output angle's shift registered
-  a step early, for setup). The loop's plans were reviewed three times (design review, residual
-  turn).
+  8a140df to 86697cf (the residual-turn loop), at 1047142 (the output angle's shift registered a
+  step early, for setup) and at f558220 (a sample-domain reset keeps the BIST fail flags, so that
+  `BIST_STATUS` never reads done without them). The loop's plans were reviewed three times
+  (design review, residual turn).
 - The self-checking bench of twelve runs passes against the model and on the three layouts'
   netlists, with mutants and coverage above their bars. The rate_offset run (`RATE` at 4, symbols
   100 ppm slow) takes ppm_plus's place on the bench, which allows twelve runs, and ppm_plus stays
   in the model checks.
 - The flow from RTL to GDS by make, with an ECO stage on the routed database. Revision B is built
   by that stage, and the grade by the release's stages with the settings of flow/grade_1250.mk.
-- Release 1.1 and the grade are signed off in signoff-6 and pass the project checks. Revision
-  B's layout in signoff-6 equals layout-2's, and its sign-off in the working folder on layout-2
-  gave SIGNOFF PASS.
+- All three layouts are signed off in signoff-7 from a clean clone by `make signoff`, with the
+  project checks and the chain order comparison. `signoff run --release`
+  then gave SIGNOFF PASS on each (29, 30 and 29 passed).
 - The test description, the tester vectors, the hand-off views with their read-back and the
   integration notes for a chip of four slices.
-- CI gave 17 passed, 0 failed from a clean clone of 363db39 (ci22). It took 56 minutes at low
-  priority beside signoff-6's builds. It no longer runs release 1.4's checks.
+- CI gave 18 passed, 0 failed from a clean clone of bf3b152 (ci23), in 18 min 25 s beside
+  signoff-7's `--release` runs. Later commits change only documents and run records.
 
 Open:
 
-- `signoff run --release` has not been run on signoff-6's layouts. Revision B's own checks
-  (`make revb-checks`) and the chain order comparison were not run on its new layout, and its
-  sign-off was not repeated in the clean clone.
-- The placed instances are 52,550, 5% above the requirements' 50,000, at the fewest interpolator
+- The placed instances are 52,496, 5% above the requirements' 50,000, at the fewest interpolator
   taps that the plan allows (6). The residual-turn loop added about 1,800 cells.
-- Release 1.1's hold at FF is +3.2 ps, the thinnest of the three. Its requirement is a hold that
+- Release 1.1's hold at FF is +3.1 ps, the thinnest of the three. Its requirement is a hold that
   is not negative. Revision B raises it to at least +5 ps by its ECO.
 - At 3 dB and `GAIN` 7 the loop raises the estimate's spread with `RATE` matched from 0.015 to
   0.041 sample (0.032 to 0.068 at R = 3.985), and at 400 ppm the mean is still 0.066 sample
@@ -116,8 +112,17 @@ Open:
   it), an accumulator compare bit, the TAP's BIST request reset and an inverted gate clock. Four
   of the 20 in control survive as well: the accumulator's packet_valid reset value and one of its
   candidate compares, the estimator's output_known update and est_strobe (runs estimator-1 and
-  layout-2).
-- The ECO route reworks nets that it was not asked to route. Revision B's ECO route ends with 103 violations by the router's own count (M1 and M2 spacing between clock trunk wires and the rails, and 5 shorts near the APB pins), which no reroute cleared and which sign-off's routing, drc and lvs checks do not find (layout-2).
+  signoff-7).
+- At the end of a BIST run, running falls and done rises in the same clk_smp edge. A
+  `BIST_STATUS` capture in the next two tck edges can therefore read both set or both clear. With
+  done set the fail flags are already final, so no failing run reads as a pass, but such a read is
+  not a status that the sample domain had. It is not a reset, and it was left as it is.
+- The `BIST_STATUS` test models the synchronizers as ideal two-flop stages, so a change that
+  lands on a tck edge is never taken one edge late (bist-status-1).
+- The ECO route reworks nets that it was not asked to route, and the stage does not read the
+  router's count of violations. On signoff-6's release 1.1 revision B's route ended with 103
+  violations that no reroute cleared and that sign-off's routing, drc and lvs checks did not
+  find. On signoff-7's it ended with none, and the cause was not found (layout-2, signoff-7).
 - The grade's early sign-off runs on its placed database, because on the synthesized netlist the
   scan input exception matches no path.
 - IDCODE's manufacturer field is 0x000. In release 1.4 it is set by metal straps, and the chip's
