@@ -247,8 +247,10 @@ release 1.1 and version 2 (0x25352001) in revision B.
 BIST_STATUS captures {fail[11:0], done, running} with ``running`` in bit 0 and ``done`` in bit 1.
 Fail bit i belongs to macro 3L + B (lane L, bank B). Fail bits read zero unless ``done`` is high.
 The status is seen through synchronizers and lags the sample domain by up to three ``tck``
-cycles. A sample-domain reset clears ``running`` and ``done`` and leaves the fail flags until the
-next BIST start, so a capture around the reset reads either the status held before it or zero.
+cycles. ``running`` and ``done`` have separate synchronizers, so a capture as a run ends can read
+both set or both clear. Whenever ``done`` reads high, the fail bits are final. A sample-domain
+reset clears ``running`` and ``done`` and leaves the fail flags until the next BIST start, so a
+capture around the reset reads either the status held before it or zero.
 
 Starting BIST
 ~~~~~~~~~~~~~

@@ -541,8 +541,8 @@ Crossings
    * - clk_smp
      - tck
      - BIST running, done, fail flags
-     - running and done synchronized; fail flags read only while done is high, when they are
-       static. A reset lowers done alone and leaves the fail flags, so they stay static while the
+     - running and done synchronized separately; fail flags read only while done is high, when
+       they are static. A reset lowers done alone and leaves the fail flags, so they stay static while the
        synchronized done still reads high. A start clears them with done, but it follows the
        Update-IR of BIST_RUN by a few clk_smp cycles, and the next BIST_STATUS capture needs the
        instruction loaded again, at least ten tck cycles later

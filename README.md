@@ -113,10 +113,6 @@ Open:
   of the 20 in control survive as well: the accumulator's packet_valid reset value and one of its
   candidate compares, the estimator's output_known update and est_strobe (runs estimator-1 and
   signoff-7).
-- At the end of a BIST run, running falls and done rises in the same clk_smp edge. A
-  `BIST_STATUS` capture in the next two tck edges can therefore read both set or both clear. With
-  done set the fail flags are already final, so no failing run reads as a pass, but such a read is
-  not a status that the sample domain had. It is not a reset, and it was left as it is.
 - The `BIST_STATUS` test models the synchronizers as ideal two-flop stages, so a change that
   lands on a tck edge is never taken one edge late (bist-status-1).
 - The ECO route reworks nets that it was not asked to route, and the stage does not read the
