@@ -426,6 +426,10 @@ Release 1.4's steps left CI when it was set aside.
      - bf3b152
      - 18 passed, 0 failed, 18 min 25 s
      - signoff-7's ``--release`` runs
+   * - ci24 (clean clone)
+     - 408d991
+     - 18 passed, 0 failed, 14 min 34 s
+     -
 
 Open items
 ----------

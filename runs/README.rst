@@ -669,6 +669,16 @@ Runs
      -
      -
      - release notes (continuous integration)
+   * - ci24 (bash .ci/run, clean clone, empty HOME)
+     - 408d991
+     - CI, 18 passed, 0 failed, 14 min 34 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - release notes (continuous integration)
 
 The layout picture (final.png) is made by ``make picture`` from release 1.1's routed DEF of
 signoff-7, and g1250.png by ``make g1250-picture`` from the grade's routed DEF of signoff-7. The

@@ -94,7 +94,8 @@ Closed:
 - The test description, the tester vectors, the hand-off views with their read-back and the
   integration notes for a chip of four slices.
 - CI gave 18 passed, 0 failed from a clean clone of bf3b152 (ci23), in 18 min 25 s beside
-  signoff-7's `--release` runs. Later commits change only documents and run records.
+  signoff-7's `--release` runs, and again from a clean clone of 408d991 (ci24), in 14 min 34 s.
+  The commits after bf3b152 change only documents and run records.
 
 Open:
 
